@@ -90,7 +90,7 @@ Pins
 Input timing
 ~~~~~~~~~~~~
 
-AFE data changes between 1 ns and 9 ns after each edge of its forwarded clock at the pins, and the word launched at one edge is captured at the next edge of the opposite polarity. AFE controls change on the rising edge of their AFE clock and are valid within 22 ns of it, which leaves the AFE 18 ns of setup before the next rising edge. ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``vsync`` and ``rst_n`` are asynchronous to ``clk`` and pass two-stage synchronizers. ``spi_miso`` is valid at most 48 ns after the rising edge of ``spi_sclk`` at the pins, which leaves 35 ns of a 12 MHz period for the board and the host's setup. ``irq`` is valid at most 10 ns after the ``clk`` edge that sets it.
+AFE data changes between 1 ns and 9 ns after each edge of its forwarded clock at the pins, and the word launched at one edge is captured at the next edge of the opposite polarity. AFE controls change on the rising edge of their AFE clock and are valid within 22 ns of it, which leaves the AFE 18 ns of setup before the next rising edge. ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``vsync`` and ``rst_n`` are asynchronous to ``clk`` and pass two-stage synchronizers. ``spi_miso`` is valid at most 40 ns after the rising edge of ``spi_sclk`` at the pins, which leaves 43 ns of a 12 MHz period for the board and the host's setup. ``irq`` is valid at most 10 ns after the ``clk`` edge that sets it.
 
 AFE protocol
 ------------

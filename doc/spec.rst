@@ -218,7 +218,7 @@ Timing budgets
    * - AFE controls
      - Output delay 18 ns on the AFE's own clock, against the pin.
    * - SPI out
-     - MISO changes after the synchronized rising edge of SCLK, about 43 ns after that edge at the pins.
+     - MISO changes after the synchronized rising edge of SCLK, at most 40 ns after that edge at the pins.
    * - ``irq``
      - Written maximum delay of 10 ns from its flop's clock to the pin.
 
@@ -234,7 +234,7 @@ AFE controls
    An output delay of 18 ns on the 40 ns AFE clock leaves 40 - 18 = 22 ns from the rising clock edge at its pin to the control at its pin. The path holds the clock input pad (under 0.4 ns on its rising edge), the receiver's clock branch, the control flop's clock-to-output (about 0.4 ns), a buffered wire of up to about 2 mm to the east pads and the output pad (4.6 ns into 12 pF with the 16 mA cell). The fixed parts take about 5.5 ns and leave about 16 ns for the branch and the wire (estimate). The control flops stay in their receiver, on its compact clock branch, so that all port registers of one AFE clock lie together (design review, finding R12).
 
 SPI MISO
-   Counted from the rising SCLK edge at its pin: input pad up to 0.8 ns, the written input bound 7.35 ns, four core cycles 29.4 ns (two synchronizer stages, edge detection and the MISO register), clock-to-output 0.46 ns and the output pad 4.6 ns into 12 pF, 42.6 ns in all. That exceeds the 41.7 ns low half of a 12 MHz SCLK, which is why MISO changes after the rising edge and is sampled by the host at the next rising edge (design review, finding R3). The host then has 83.3 - 42.6 = 40.7 ns for board flight and its own setup. MISO changes no earlier than about 3 core cycles after the edge, which covers the host's hold. The first bit after ``spi_cs_n`` falls is a fixed 0.
+   Counted from the rising SCLK edge at its pin: the written input bound of 7.35 ns (input pad included) brings it to the first synchronizer stage, which takes it at the next core edge, up to 7.35 ns later. The second stage and the MISO register, whose input the edge detector drives without a register of its own, take two more core cycles (14.7 ns). The MISO register's clock pin to the ``spi_miso`` pin has a written bound of 7.6 ns (the output pad takes about 5.6 ns of it into 12 pF). That gives 7.35 + 7.35 + 14.7 + 7.6 = 37.0 ns, and about 40 ns with the core clock's insertion delay. That exceeds the 41.7 ns low half of a 12 MHz SCLK less the host's setup, which is why MISO changes after the rising edge and is sampled by the host at the next rising edge (design review, finding R3). The host then has 83.3 - 40 = 43 ns for board flight and its own setup. MISO changes no earlier than two core cycles after the edge, which covers the host's hold. The first bit after ``spi_cs_n`` falls is a fixed 0.
 
 SPI inputs
    Each SCLK phase lasts at least 37 ns, five core cycles, so the edge detector sees every level for at least two samples after the synchronizer's uncertainty of one cycle. MOSI changes at the falling edge and is stable for at least 37 ns before the rising edge, so its own synchronized copy is settled when the synchronized edge is detected.
@@ -353,7 +353,7 @@ Every flop is a scan flop, the synchronizers' and the DDR capture flops included
 
 Chains 2k and 2k + 1 form group k. Each group holds 20 to 30% of the scan flops, and its instances are spread over the die (both lane channels and the north band), so that each phase's current is spread like the functional current. The group of every instance is a table in ``wapiti_core``. The chains are stitched by group and location after placement, and no chain leaves its group, so shift paths see no stagger.
 
-``scan_stagger`` gives group k the clock delayed by k x D in shift and the plain clock otherwise. D is a chain of delay cells of about 10 ns at the slow corner, so the four groups fire at 0, 10, 20 and 30 ns of the 40 ns shift period and group 3 still fires 10 ns before the next edge. Because D follows the cells, it is about 4.4 ns at the fast corner (the kit Liberty gives the delay cell ``sg13g2_dlygate4sd3_1`` about 0.57 ns at slow and 0.25 ns at fast at light load), and the edges then span only 0 to 13.5 ns. About 17 cells make a 10 ns step. The step on the routed tree is to be measured.
+``scan_stagger`` gives group k the clock delayed by k x D in shift and the plain clock otherwise. D is a chain of delay cells of about 10 ns at the slow corner, so the four groups fire at 0, 10, 20 and 30 ns of the 40 ns shift period and group 3 still fires 10 ns before the next edge. Because D follows the cells, it is about 4.4 ns at the fast corner (the kit Liberty gives the delay cell ``sg13g2_dlygate4sd3_1`` about 0.57 ns at slow and 0.25 ns at fast at light load), and the edges then span only 0 to 13.5 ns. Fifteen cells make the step, 9.4 to 10.4 ns at the slow corner and 4.1 to 4.5 ns at the fast corner with the 5% derates, measured in OpenSTA on the synthesized netlist. The step on the routed tree is to be measured.
 
 Inverting the clock of groups 2 and 3 would place their edges at 20 and 30 ns at every corner. It is not used because the group multiplexers would then make an extra edge on each change from capture to shift: with ``clk`` low the inverted input is high, so the multiplexer output would rise when shift is selected and shift those groups once more than the others.
 

@@ -1,0 +1,422 @@
+module ref_gen
+  import wapiti_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // slot parameters
+  input  logic [23:0]                freq_word,
+  input  logic [15:0]                code,
+  input  logic [3:0]                 code_len_m1,
+  input  logic [7:0]                 chip_len_m1,
+  input  logic                       enable,
+
+  // sample register
+  input  logic                       c0_valid,
+  input  logic                       c0_axis,
+  input  logic                       c0_new_instant,
+  input  logic                       c0_first,
+
+  // reference at c2
+  output logic signed [REF_BITS-1:0] ref_i,
+  output logic signed [REF_BITS-1:0] ref_q
+);
+
+  // quarter-wave table, round(2047 sin(pi/2 (i + 0.5) / 256))
+  function automatic logic [10:0] quarter_sine(input logic [7:0] index);
+    case (index)
+      8'd0: quarter_sine = 11'd6;
+      8'd1: quarter_sine = 11'd19;
+      8'd2: quarter_sine = 11'd31;
+      8'd3: quarter_sine = 11'd44;
+      8'd4: quarter_sine = 11'd57;
+      8'd5: quarter_sine = 11'd69;
+      8'd6: quarter_sine = 11'd82;
+      8'd7: quarter_sine = 11'd94;
+      8'd8: quarter_sine = 11'd107;
+      8'd9: quarter_sine = 11'd119;
+      8'd10: quarter_sine = 11'd132;
+      8'd11: quarter_sine = 11'd144;
+      8'd12: quarter_sine = 11'd157;
+      8'd13: quarter_sine = 11'd169;
+      8'd14: quarter_sine = 11'd182;
+      8'd15: quarter_sine = 11'd194;
+      8'd16: quarter_sine = 11'd207;
+      8'd17: quarter_sine = 11'd219;
+      8'd18: quarter_sine = 11'd232;
+      8'd19: quarter_sine = 11'd244;
+      8'd20: quarter_sine = 11'd257;
+      8'd21: quarter_sine = 11'd269;
+      8'd22: quarter_sine = 11'd282;
+      8'd23: quarter_sine = 11'd294;
+      8'd24: quarter_sine = 11'd307;
+      8'd25: quarter_sine = 11'd319;
+      8'd26: quarter_sine = 11'd331;
+      8'd27: quarter_sine = 11'd344;
+      8'd28: quarter_sine = 11'd356;
+      8'd29: quarter_sine = 11'd369;
+      8'd30: quarter_sine = 11'd381;
+      8'd31: quarter_sine = 11'd393;
+      8'd32: quarter_sine = 11'd406;
+      8'd33: quarter_sine = 11'd418;
+      8'd34: quarter_sine = 11'd430;
+      8'd35: quarter_sine = 11'd442;
+      8'd36: quarter_sine = 11'd455;
+      8'd37: quarter_sine = 11'd467;
+      8'd38: quarter_sine = 11'd479;
+      8'd39: quarter_sine = 11'd491;
+      8'd40: quarter_sine = 11'd503;
+      8'd41: quarter_sine = 11'd516;
+      8'd42: quarter_sine = 11'd528;
+      8'd43: quarter_sine = 11'd540;
+      8'd44: quarter_sine = 11'd552;
+      8'd45: quarter_sine = 11'd564;
+      8'd46: quarter_sine = 11'd576;
+      8'd47: quarter_sine = 11'd588;
+      8'd48: quarter_sine = 11'd600;
+      8'd49: quarter_sine = 11'd612;
+      8'd50: quarter_sine = 11'd624;
+      8'd51: quarter_sine = 11'd636;
+      8'd52: quarter_sine = 11'd648;
+      8'd53: quarter_sine = 11'd660;
+      8'd54: quarter_sine = 11'd672;
+      8'd55: quarter_sine = 11'd684;
+      8'd56: quarter_sine = 11'd696;
+      8'd57: quarter_sine = 11'd707;
+      8'd58: quarter_sine = 11'd719;
+      8'd59: quarter_sine = 11'd731;
+      8'd60: quarter_sine = 11'd743;
+      8'd61: quarter_sine = 11'd754;
+      8'd62: quarter_sine = 11'd766;
+      8'd63: quarter_sine = 11'd778;
+      8'd64: quarter_sine = 11'd789;
+      8'd65: quarter_sine = 11'd801;
+      8'd66: quarter_sine = 11'd812;
+      8'd67: quarter_sine = 11'd824;
+      8'd68: quarter_sine = 11'd835;
+      8'd69: quarter_sine = 11'd847;
+      8'd70: quarter_sine = 11'd858;
+      8'd71: quarter_sine = 11'd870;
+      8'd72: quarter_sine = 11'd881;
+      8'd73: quarter_sine = 11'd892;
+      8'd74: quarter_sine = 11'd903;
+      8'd75: quarter_sine = 11'd915;
+      8'd76: quarter_sine = 11'd926;
+      8'd77: quarter_sine = 11'd937;
+      8'd78: quarter_sine = 11'd948;
+      8'd79: quarter_sine = 11'd959;
+      8'd80: quarter_sine = 11'd970;
+      8'd81: quarter_sine = 11'd982;
+      8'd82: quarter_sine = 11'd993;
+      8'd83: quarter_sine = 11'd1003;
+      8'd84: quarter_sine = 11'd1014;
+      8'd85: quarter_sine = 11'd1025;
+      8'd86: quarter_sine = 11'd1036;
+      8'd87: quarter_sine = 11'd1047;
+      8'd88: quarter_sine = 11'd1058;
+      8'd89: quarter_sine = 11'd1068;
+      8'd90: quarter_sine = 11'd1079;
+      8'd91: quarter_sine = 11'd1090;
+      8'd92: quarter_sine = 11'd1100;
+      8'd93: quarter_sine = 11'd1111;
+      8'd94: quarter_sine = 11'd1122;
+      8'd95: quarter_sine = 11'd1132;
+      8'd96: quarter_sine = 11'd1142;
+      8'd97: quarter_sine = 11'd1153;
+      8'd98: quarter_sine = 11'd1163;
+      8'd99: quarter_sine = 11'd1174;
+      8'd100: quarter_sine = 11'd1184;
+      8'd101: quarter_sine = 11'd1194;
+      8'd102: quarter_sine = 11'd1204;
+      8'd103: quarter_sine = 11'd1214;
+      8'd104: quarter_sine = 11'd1224;
+      8'd105: quarter_sine = 11'd1234;
+      8'd106: quarter_sine = 11'd1244;
+      8'd107: quarter_sine = 11'd1254;
+      8'd108: quarter_sine = 11'd1264;
+      8'd109: quarter_sine = 11'd1274;
+      8'd110: quarter_sine = 11'd1284;
+      8'd111: quarter_sine = 11'd1294;
+      8'd112: quarter_sine = 11'd1303;
+      8'd113: quarter_sine = 11'd1313;
+      8'd114: quarter_sine = 11'd1323;
+      8'd115: quarter_sine = 11'd1332;
+      8'd116: quarter_sine = 11'd1342;
+      8'd117: quarter_sine = 11'd1351;
+      8'd118: quarter_sine = 11'd1361;
+      8'd119: quarter_sine = 11'd1370;
+      8'd120: quarter_sine = 11'd1379;
+      8'd121: quarter_sine = 11'd1389;
+      8'd122: quarter_sine = 11'd1398;
+      8'd123: quarter_sine = 11'd1407;
+      8'd124: quarter_sine = 11'd1416;
+      8'd125: quarter_sine = 11'd1425;
+      8'd126: quarter_sine = 11'd1434;
+      8'd127: quarter_sine = 11'd1443;
+      8'd128: quarter_sine = 11'd1452;
+      8'd129: quarter_sine = 11'd1461;
+      8'd130: quarter_sine = 11'd1469;
+      8'd131: quarter_sine = 11'd1478;
+      8'd132: quarter_sine = 11'd1487;
+      8'd133: quarter_sine = 11'd1495;
+      8'd134: quarter_sine = 11'd1504;
+      8'd135: quarter_sine = 11'd1513;
+      8'd136: quarter_sine = 11'd1521;
+      8'd137: quarter_sine = 11'd1529;
+      8'd138: quarter_sine = 11'd1538;
+      8'd139: quarter_sine = 11'd1546;
+      8'd140: quarter_sine = 11'd1554;
+      8'd141: quarter_sine = 11'd1562;
+      8'd142: quarter_sine = 11'd1570;
+      8'd143: quarter_sine = 11'd1578;
+      8'd144: quarter_sine = 11'd1586;
+      8'd145: quarter_sine = 11'd1594;
+      8'd146: quarter_sine = 11'd1602;
+      8'd147: quarter_sine = 11'd1610;
+      8'd148: quarter_sine = 11'd1618;
+      8'd149: quarter_sine = 11'd1625;
+      8'd150: quarter_sine = 11'd1633;
+      8'd151: quarter_sine = 11'd1640;
+      8'd152: quarter_sine = 11'd1648;
+      8'd153: quarter_sine = 11'd1655;
+      8'd154: quarter_sine = 11'd1663;
+      8'd155: quarter_sine = 11'd1670;
+      8'd156: quarter_sine = 11'd1677;
+      8'd157: quarter_sine = 11'd1684;
+      8'd158: quarter_sine = 11'd1691;
+      8'd159: quarter_sine = 11'd1699;
+      8'd160: quarter_sine = 11'd1705;
+      8'd161: quarter_sine = 11'd1712;
+      8'd162: quarter_sine = 11'd1719;
+      8'd163: quarter_sine = 11'd1726;
+      8'd164: quarter_sine = 11'd1733;
+      8'd165: quarter_sine = 11'd1739;
+      8'd166: quarter_sine = 11'd1746;
+      8'd167: quarter_sine = 11'd1753;
+      8'd168: quarter_sine = 11'd1759;
+      8'd169: quarter_sine = 11'd1765;
+      8'd170: quarter_sine = 11'd1772;
+      8'd171: quarter_sine = 11'd1778;
+      8'd172: quarter_sine = 11'd1784;
+      8'd173: quarter_sine = 11'd1790;
+      8'd174: quarter_sine = 11'd1796;
+      8'd175: quarter_sine = 11'd1802;
+      8'd176: quarter_sine = 11'd1808;
+      8'd177: quarter_sine = 11'd1814;
+      8'd178: quarter_sine = 11'd1820;
+      8'd179: quarter_sine = 11'd1826;
+      8'd180: quarter_sine = 11'd1831;
+      8'd181: quarter_sine = 11'd1837;
+      8'd182: quarter_sine = 11'd1842;
+      8'd183: quarter_sine = 11'd1848;
+      8'd184: quarter_sine = 11'd1853;
+      8'd185: quarter_sine = 11'd1858;
+      8'd186: quarter_sine = 11'd1864;
+      8'd187: quarter_sine = 11'd1869;
+      8'd188: quarter_sine = 11'd1874;
+      8'd189: quarter_sine = 11'd1879;
+      8'd190: quarter_sine = 11'd1884;
+      8'd191: quarter_sine = 11'd1889;
+      8'd192: quarter_sine = 11'd1894;
+      8'd193: quarter_sine = 11'd1898;
+      8'd194: quarter_sine = 11'd1903;
+      8'd195: quarter_sine = 11'd1908;
+      8'd196: quarter_sine = 11'd1912;
+      8'd197: quarter_sine = 11'd1917;
+      8'd198: quarter_sine = 11'd1921;
+      8'd199: quarter_sine = 11'd1925;
+      8'd200: quarter_sine = 11'd1929;
+      8'd201: quarter_sine = 11'd1934;
+      8'd202: quarter_sine = 11'd1938;
+      8'd203: quarter_sine = 11'd1942;
+      8'd204: quarter_sine = 11'd1946;
+      8'd205: quarter_sine = 11'd1950;
+      8'd206: quarter_sine = 11'd1953;
+      8'd207: quarter_sine = 11'd1957;
+      8'd208: quarter_sine = 11'd1961;
+      8'd209: quarter_sine = 11'd1964;
+      8'd210: quarter_sine = 11'd1968;
+      8'd211: quarter_sine = 11'd1971;
+      8'd212: quarter_sine = 11'd1975;
+      8'd213: quarter_sine = 11'd1978;
+      8'd214: quarter_sine = 11'd1981;
+      8'd215: quarter_sine = 11'd1984;
+      8'd216: quarter_sine = 11'd1987;
+      8'd217: quarter_sine = 11'd1990;
+      8'd218: quarter_sine = 11'd1993;
+      8'd219: quarter_sine = 11'd1996;
+      8'd220: quarter_sine = 11'd1999;
+      8'd221: quarter_sine = 11'd2001;
+      8'd222: quarter_sine = 11'd2004;
+      8'd223: quarter_sine = 11'd2006;
+      8'd224: quarter_sine = 11'd2009;
+      8'd225: quarter_sine = 11'd2011;
+      8'd226: quarter_sine = 11'd2014;
+      8'd227: quarter_sine = 11'd2016;
+      8'd228: quarter_sine = 11'd2018;
+      8'd229: quarter_sine = 11'd2020;
+      8'd230: quarter_sine = 11'd2022;
+      8'd231: quarter_sine = 11'd2024;
+      8'd232: quarter_sine = 11'd2026;
+      8'd233: quarter_sine = 11'd2028;
+      8'd234: quarter_sine = 11'd2029;
+      8'd235: quarter_sine = 11'd2031;
+      8'd236: quarter_sine = 11'd2032;
+      8'd237: quarter_sine = 11'd2034;
+      8'd238: quarter_sine = 11'd2035;
+      8'd239: quarter_sine = 11'd2037;
+      8'd240: quarter_sine = 11'd2038;
+      8'd241: quarter_sine = 11'd2039;
+      8'd242: quarter_sine = 11'd2040;
+      8'd243: quarter_sine = 11'd2041;
+      8'd244: quarter_sine = 11'd2042;
+      8'd245: quarter_sine = 11'd2043;
+      8'd246: quarter_sine = 11'd2044;
+      8'd247: quarter_sine = 11'd2044;
+      8'd248: quarter_sine = 11'd2045;
+      8'd249: quarter_sine = 11'd2045;
+      8'd250: quarter_sine = 11'd2046;
+      8'd251: quarter_sine = 11'd2046;
+      8'd252: quarter_sine = 11'd2047;
+      8'd253: quarter_sine = 11'd2047;
+      8'd254: quarter_sine = 11'd2047;
+      8'd255: quarter_sine = 11'd2047;
+      default: quarter_sine = 11'd0;
+    endcase
+  endfunction
+
+  logic        x_clk;
+  logic        y_clk;
+  logic [23:0] phase_x;
+  logic [23:0] phase_y;
+  logic [23:0] phase_ahead_x;
+  logic [23:0] phase_ahead_y;
+  logic [7:0]  count_x;
+  logic [7:0]  count_y;
+  logic [3:0]  index_x;
+  logic [3:0]  index_y;
+
+  logic        step;
+  logic [9:0]  phase_now;
+  logic [23:0] phase_ahead_now;
+  logic [7:0]  count_now;
+  logic [3:0]  index_now;
+  logic [23:0] phase_next;
+  logic [7:0]  count_next;
+  logic [3:0]  index_next;
+  logic        chip_wrap;
+  logic        code_wrap;
+  logic [9:0]  phase_used;
+  logic [3:0]  index_used;
+  logic        chip;
+
+  logic [7:0]  fold_index;
+  logic        sin_negative;
+  logic        cos_negative;
+
+  logic [10:0] sin_magnitude;
+  logic [10:0] cos_magnitude;
+  logic signed [REF_BITS-1:0] sin_value;
+  logic signed [REF_BITS-1:0] cos_value;
+
+  // c1: step or restart the axis state
+  assign step = c0_valid && c0_new_instant;
+  assign phase_now = c0_axis ? phase_y[23:14] : phase_x[23:14];
+  assign phase_ahead_now = c0_axis ? phase_ahead_y : phase_ahead_x;
+  assign count_now = c0_axis ? count_y : count_x;
+  assign index_now = c0_axis ? index_y : index_x;
+
+  assign chip_wrap = (count_now == chip_len_m1);
+  assign code_wrap = (index_now == code_len_m1);
+  assign phase_next = c0_first ? 24'd0 : phase_ahead_now;
+  assign count_next = (c0_first || chip_wrap) ? 8'd0 : count_now + 8'd1;
+  assign index_next = (c0_first || (chip_wrap && code_wrap)) ? 4'd0 : index_now + {3'd0, chip_wrap};
+
+  clock_gate u_x_gate (
+    .clk       (clk),
+    .enable    (step && !c0_axis),
+    .scan_en   (scan_en),
+    .gated_clk (x_clk)
+  );
+
+  always_ff @(posedge x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_x <= '0;
+      count_x <= '0;
+      index_x <= '0;
+    end else begin
+      phase_x <= phase_next;
+      count_x <= count_next;
+      index_x <= index_next;
+    end
+  end
+
+  clock_gate u_y_gate (
+    .clk       (clk),
+    .enable    (step && c0_axis),
+    .scan_en   (scan_en),
+    .gated_clk (y_clk)
+  );
+
+  always_ff @(posedge y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_y <= '0;
+      count_y <= '0;
+      index_y <= '0;
+    end else begin
+      phase_y <= phase_next;
+      count_y <= count_next;
+      index_y <= index_next;
+    end
+  end
+
+  // the next phase of each axis is kept ready so that c1 has no adder
+  // an axis steps at most every other cycle, and the sum settles in one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_ahead_x <= '0;
+      phase_ahead_y <= '0;
+    end else begin
+      phase_ahead_x <= phase_x + freq_word;
+      phase_ahead_y <= phase_y + freq_word;
+    end
+  end
+
+  // c1: fold the phase into the first quadrant
+  assign phase_used = step ? phase_next[23:14] : phase_now;
+  assign index_used = step ? index_next : index_now;
+  assign chip = code[index_used];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_index <= '0;
+      sin_negative <= 1'b0;
+      cos_negative <= 1'b0;
+    end else begin
+      fold_index <= phase_used[7:0] ^ {8{phase_used[8]}};
+      sin_negative <= phase_used[9] ^ !chip;
+      cos_negative <= phase_used[9] ^ phase_used[8] ^ !chip;
+    end
+  end
+
+  // c2: table, sign and chip
+  assign sin_magnitude = quarter_sine(fold_index);
+  assign cos_magnitude = quarter_sine(~fold_index);
+  assign sin_value = {1'b0, sin_magnitude};
+  assign cos_value = {1'b0, cos_magnitude};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_i <= '0;
+      ref_q <= '0;
+    end else if (!enable) begin
+      ref_i <= '0;
+      ref_q <= '0;
+    end else begin
+      ref_i <= cos_negative ? -cos_value : cos_value;
+      ref_q <= sin_negative ? -sin_value : sin_value;
+    end
+  end
+
+endmodule

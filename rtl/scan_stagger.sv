@@ -1,0 +1,42 @@
+module scan_stagger #(
+  parameter int GROUPS = 4,
+  parameter int STEP_CELLS = 15
+) (
+  input  logic              clk,
+  input  logic              test_mode,
+  input  logic              scan_en,
+  output logic [GROUPS-1:0] group_clk
+);
+
+  logic shift;
+  logic [GROUPS-1:0] delayed;
+
+  assign shift = test_mode & scan_en;
+  assign delayed[0] = clk;
+
+  // each step is a chain of delay cells, about 10 ns at the slow corner
+  for (genvar group = 1; group < GROUPS; group++) begin : g_step
+    logic [STEP_CELLS:0] tap;
+
+    assign tap[0] = delayed[group-1];
+
+    for (genvar position = 0; position < STEP_CELLS; position++) begin : g_cell
+      sg13g2_dlygate4sd3_1 u_delay (
+        .A (tap[position]),
+        .X (tap[position+1])
+      );
+    end
+
+    assign delayed[group] = tap[STEP_CELLS];
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    clock_mux u_mux (
+      .clk0    (clk),
+      .clk1    (delayed[group]),
+      .select  (shift),
+      .clk_out (group_clk[group])
+    );
+  end
+
+endmodule

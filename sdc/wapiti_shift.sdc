@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] wapiti_ports.tcl]
+
+# clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# shift holds both test pins high, so the stagger delays groups 1 to 3 and
+# the receivers take group clocks
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# shift clocks each group through its delay chain and each receiver from
+# its group, so the plain clock and the held AFE clock pins are cut from
+# the multiplexers
+set_disable_timing -from A0 -to X [get_cells {u_core.u_stagger.g_select*.u_mux.u_mux u_core.u_afex_clock.u_mux u_core.u_afey_clock.u_mux}]
+
+# the receivers run on group clocks in test mode, and the tester holds the
+# AFE clock pins low
+set_case_analysis 0 [get_ports {afex_clk afey_clk}]
+
+# the tester holds rst_n high while shifting, because a reset would clear
+# the chains
+set_case_analysis 1 [get_ports rst_n]
+
+# scan ports by group
+# each group shifts about 10 ns (slow) or 4.4 ns (fast) after the one
+# before, so the tester drives and strobes each group 7.5 ns after the
+# previous one, which keeps every window centered at both corners
+set scan_ports {}
+for {set group 0} {$group < 4} {incr group} {
+  set shift_ns [expr {7.5 * $group}]
+  set scan_in [get_ports [lindex $scan_in_names $group]]
+  set scan_out [get_ports [lindex $scan_out_names $group]]
+  set_input_delay -clock clk -min [expr {18.0 + $shift_ns}] $scan_in
+  set_input_delay -clock clk -max [expr {22.0 + $shift_ns}] $scan_in
+  set_output_delay -clock clk [expr {15.0 - $shift_ns}] $scan_out
+  lappend scan_ports {*}[lindex $scan_in_names $group] {*}[lindex $scan_out_names $group]
+}
+
+# other tester ports
+set functional_inputs {}
+foreach port $tester_inputs {
+  if {[get_full_name $port] ni $scan_ports} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {[get_full_name $port] ni $scan_ports} {
+    lappend functional_outputs $port
+  }
+}
+set_input_delay -clock clk -min 5.0 $functional_inputs
+set_input_delay -clock clk -max 10.0 $functional_inputs
+set_output_delay -clock clk -min 0.0 $functional_outputs
+set_output_delay -clock clk -max 5.0 $functional_outputs
+
+# functional outputs toggle while the chains shift, but the tester masks
+# them and strobes only the scan outputs
+set_false_path -to $functional_outputs
+
+# scan_en selects the scan input of every flop while shifting, so nothing
+# reaches a functional data input, and the paths there would only show the
+# stagger between groups
+set_false_path -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+
+# SCE holds every clock gate open while shifting, so no enable is used
+set_false_path -to [get_pins *.u_icg/GATE]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
