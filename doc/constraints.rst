@@ -76,7 +76,7 @@ Budgets
 
 The asynchronous inputs also carry an input delay of 0 on ``clk``, and the four registered outputs an output delay of 0 on ``clk``, so that no port lacks a delay. The maximum delays replace the setup checks that these would give, and the asynchronous inputs have their hold checks removed.
 
-``spi_miso`` must be valid within 37 ns of the rising ``spi_sclk`` edge at the pins. The edge reaches the first synchronizer stage within the written 7.35 ns. That stage samples it at most one period later, the second stage one period after that, and the edge detector enables the transmit shifter, which changes ``shift_out[31]`` at the next edge. So ``spi_miso`` changes at most 7.35 + 3 x 7.35 = 29.4 ns after the edge at the pin, counted to the clock pin of the MISO register, and the written bound of 7.6 ns from that clock pin through clock-to-output, wire and output pad gives 37.0 ns. The bound is counted without clock latency for the same reason as the input bound: the three core periods are counted at the registers.
+``spi_miso`` must be valid within 40 ns of the rising ``spi_sclk`` edge at the pins (interface manual, "Input timing"). The edge reaches the first synchronizer stage within the written 7.35 ns. That stage samples it at most one period later, the second stage one period after that, and the edge detector enables the transmit shifter, which changes the MISO register ``miso_out`` at the next edge. So ``spi_miso`` changes at most 7.35 + 3 x 7.35 = 29.4 ns after the edge at the pin, counted to the clock pin of the MISO register, and the written bound of 7.6 ns from that clock pin through clock-to-output, wire and output pad gives 37.0 ns. The bound is counted without clock latency for the same reason as the input bound: the three core periods are counted at the registers.
 
 Crossings
 ~~~~~~~~~

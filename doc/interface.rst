@@ -239,7 +239,7 @@ Resets
      - As ``SRST``, for each unfinished axis, for 8 ``clk`` cycles.
      - Fixed.
 
-No port accepts a transfer while the logic behind it is in reset. The SPI target ignores a transaction that is in progress when the core leaves reset, until ``spi_cs_n`` has been high. A receiver in reset drives ``ctrl`` low.
+No port accepts a transfer while the logic behind it is in reset. Each domain leaves reset two rising edges of its clock after ``rst_n`` rises. The SPI target accepts a transaction whose ``spi_cs_n`` falls three or more ``clk`` cycles (22 ns) after ``rst_n`` rises, which is the first access that the port can take. It ignores a transaction that has started earlier, or that is in progress when the core leaves reset, until ``spi_cs_n`` has been high. After a soft reset of a receiver, its axis takes part in the first frame that starts after ``STATUS`` shows the receiver out of reset. A receiver in reset drives ``ctrl`` low.
 
 SPI
 ---

@@ -36,12 +36,16 @@ module peak_find (
   logic [7:0]  count;
   logic [1:0]  pen;
   logic [63:0] rdata;
+  logic        rdata_load;
+  logic        rdata_clk;
 
   // scan
   logic        scan_valid_1;
   logic        scan_valid_2;
+  logic        scan_valid_3;
   logic [6:0]  scan_line_1;
   logic [6:0]  scan_line_2;
+  logic [6:0]  scan_line_3;
   logic [15:0] best [4];
   logic [6:0]  best_line [4];
 
@@ -63,7 +67,25 @@ module peak_find (
   logic [15:0] position;
   logic [7:0]  result_clk;
 
-  assign rdata = amp_rd_page ? amp_rdata1 : amp_rdata0;
+  // read data is registered here, one cycle after the wrapper's own flop, so the
+  // comparators start from a local register
+  assign rdata_load = scan_valid_2 || (state == NEIGHBOR && (count == 8'd2 || count == 8'd3));
+
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (rdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= amp_rd_page ? amp_rdata1 : amp_rdata0;
+    end
+  end
+
   assign field = rdata[16*pen +: 16];
 
   // sequencer
@@ -86,9 +108,9 @@ module peak_find (
           end
         end
         SCAN: begin
-          // 128 reads, then two cycles for the last data
+          // 128 reads, then three cycles for the last data
           count <= count + 8'd1;
-          if (count == 8'd129) begin
+          if (count == 8'd130) begin
             state <= NEIGHBOR;
             pen <= 2'd0;
             count <= 8'd0;
@@ -96,7 +118,7 @@ module peak_find (
         end
         NEIGHBOR: begin
           count <= count + 8'd1;
-          if (count == 8'd4) begin
+          if (count == 8'd5) begin
             state <= SETUP;
             count <= 8'd0;
           end
@@ -150,13 +172,17 @@ module peak_find (
     if (!rst_n) begin
       scan_valid_1 <= 1'b0;
       scan_valid_2 <= 1'b0;
+      scan_valid_3 <= 1'b0;
       scan_line_1 <= 7'd0;
       scan_line_2 <= 7'd0;
+      scan_line_3 <= 7'd0;
     end else begin
       scan_valid_1 <= (state == SCAN) && !count[7];
       scan_valid_2 <= scan_valid_1;
+      scan_valid_3 <= scan_valid_2;
       scan_line_1 <= count[6:0];
       scan_line_2 <= scan_line_1;
+      scan_line_3 <= scan_line_2;
     end
   end
 
@@ -168,9 +194,9 @@ module peak_find (
       if (!rst_n) begin
         best[p] <= '0;
         best_line[p] <= '0;
-      end else if (scan_valid_2 && (scan_line_2 == 7'd0 || value > best[p])) begin
+      end else if (scan_valid_3 && (scan_line_3 == 7'd0 || value > best[p])) begin
         best[p] <= value;
-        best_line[p] <= scan_line_2;
+        best_line[p] <= scan_line_3;
       end
     end
   end
@@ -183,11 +209,11 @@ module peak_find (
       right <= '0;
       side_sum <= '0;
       side_diff <= '0;
-    end else if (state == NEIGHBOR && count == 8'd2) begin
-      left <= (best_line[pen] == 7'd0) ? 16'd0 : field;
     end else if (state == NEIGHBOR && count == 8'd3) begin
-      right <= (best_line[pen] == 7'd127) ? 16'd0 : field;
+      left <= (best_line[pen] == 7'd0) ? 16'd0 : field;
     end else if (state == NEIGHBOR && count == 8'd4) begin
+      right <= (best_line[pen] == 7'd127) ? 16'd0 : field;
+    end else if (state == NEIGHBOR && count == 8'd5) begin
       side_sum <= 17'(left) + 17'(right);
       side_diff <= 17'(right) - 17'(left);
     end
@@ -244,26 +270,25 @@ module peak_find (
       .gated_clk (result_clk[k])
     );
 
+    logic [15:0] position_q;
+    logic [15:0] amplitude_q;
+
+    always_ff @(posedge result_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        position_q <= '0;
+        amplitude_q <= '0;
+      end else begin
+        position_q <= position;
+        amplitude_q <= best[k % 4];
+      end
+    end
+
     if (k < 4) begin : g_x
-      always_ff @(posedge result_clk[k] or negedge rst_n) begin
-        if (!rst_n) begin
-          pos_x[k] <= '0;
-          amp_x[k] <= '0;
-        end else begin
-          pos_x[k] <= position;
-          amp_x[k] <= best[k];
-        end
-      end
+      assign pos_x[k] = position_q;
+      assign amp_x[k] = amplitude_q;
     end else begin : g_y
-      always_ff @(posedge result_clk[k] or negedge rst_n) begin
-        if (!rst_n) begin
-          pos_y[k-4] <= '0;
-          amp_y[k-4] <= '0;
-        end else begin
-          pos_y[k-4] <= position;
-          amp_y[k-4] <= best[k-4];
-        end
-      end
+      assign pos_y[k-4] = position_q;
+      assign amp_y[k-4] = amplitude_q;
     end
   end
 

@@ -286,31 +286,26 @@ module ref_gen
     endcase
   endfunction
 
-  logic        x_clk;
-  logic        y_clk;
-  logic [23:0] phase_x;
-  logic [23:0] phase_y;
-  logic [23:0] phase_ahead_x;
-  logic [23:0] phase_ahead_y;
-  logic [7:0]  count_x;
-  logic [7:0]  count_y;
-  logic [3:0]  index_x;
-  logic [3:0]  index_y;
+  logic        step_copy;
+  logic        axis_copy;
+  logic        first_copy;
 
-  logic        step;
-  logic [9:0]  phase_now;
-  logic [23:0] phase_ahead_now;
-  logic [7:0]  count_now;
-  logic [3:0]  index_now;
-  logic [23:0] phase_next;
-  logic [7:0]  count_next;
-  logic [3:0]  index_next;
-  logic        chip_wrap;
-  logic        code_wrap;
-  logic [9:0]  phase_used;
-  logic [3:0]  index_used;
-  logic        chip;
+  logic [23:0] next_phase [2];
+  logic [3:0]  next_index [2];
+  logic signed [REF_BITS-1:0] next_i [2];
+  logic signed [REF_BITS-1:0] next_q [2];
+  logic signed [REF_BITS-1:0] now_i [2];
+  logic signed [REF_BITS-1:0] now_q [2];
 
+  logic [7:0]  second_count;
+  logic [3:0]  second_index;
+  logic signed [REF_BITS-1:0] restart_i;
+  logic signed [REF_BITS-1:0] restart_q;
+
+  logic        turn;
+  logic [9:0]  turn_phase;
+  logic        turn_chip;
+  logic        fold_axis;
   logic [7:0]  fold_index;
   logic        sin_negative;
   logic        cos_negative;
@@ -320,92 +315,131 @@ module ref_gen
   logic signed [REF_BITS-1:0] sin_value;
   logic signed [REF_BITS-1:0] cos_value;
 
-  // c1: step or restart the axis state
-  assign step = c0_valid && c0_new_instant;
-  assign phase_now = c0_axis ? phase_y[23:14] : phase_x[23:14];
-  assign phase_ahead_now = c0_axis ? phase_ahead_y : phase_ahead_x;
-  assign count_now = c0_axis ? count_y : count_x;
-  assign index_now = c0_axis ? index_y : index_x;
-
-  assign chip_wrap = (count_now == chip_len_m1);
-  assign code_wrap = (index_now == code_len_m1);
-  assign phase_next = c0_first ? 24'd0 : phase_ahead_now;
-  assign count_next = (c0_first || chip_wrap) ? 8'd0 : count_now + 8'd1;
-  assign index_next = (c0_first || (chip_wrap && code_wrap)) ? 4'd0 : index_now + {3'd0, chip_wrap};
-
-  clock_gate u_x_gate (
-    .clk       (clk),
-    .enable    (step && !c0_axis),
-    .scan_en   (scan_en),
-    .gated_clk (x_clk)
-  );
-
-  always_ff @(posedge x_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_x <= '0;
-      count_x <= '0;
-      index_x <= '0;
-    end else begin
-      phase_x <= phase_next;
-      count_x <= count_next;
-      index_x <= index_next;
-    end
-  end
-
-  clock_gate u_y_gate (
-    .clk       (clk),
-    .enable    (step && c0_axis),
-    .scan_en   (scan_en),
-    .gated_clk (y_clk)
-  );
-
-  always_ff @(posedge y_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_y <= '0;
-      count_y <= '0;
-      index_y <= '0;
-    end else begin
-      phase_y <= phase_next;
-      count_y <= count_next;
-      index_y <= index_next;
-    end
-  end
-
-  // the next phase of each axis is kept ready so that c1 has no adder
-  // an axis steps at most every other cycle, and the sum settles in one
+  // c1: own copy of the sample register's controls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_ahead_x <= '0;
-      phase_ahead_y <= '0;
+      step_copy <= 1'b0;
+      axis_copy <= 1'b0;
+      first_copy <= 1'b0;
     end else begin
-      phase_ahead_x <= phase_x + freq_word;
-      phase_ahead_y <= phase_y + freq_word;
+      step_copy <= c0_valid && c0_new_instant;
+      axis_copy <= c0_axis;
+      first_copy <= c0_first;
     end
   end
 
-  // c1: fold the phase into the first quadrant
-  assign phase_used = step ? phase_next[23:14] : phase_now;
-  assign index_used = step ? index_next : index_now;
-  assign chip = code[index_used];
+  // restart values: instant 0 has phase 0 and chip 0, instant 1 follows from it
+  assign restart_i = code[0] ? 12'sd2047 : -12'sd2047;
+  assign restart_q = code[0] ? 12'sd6 : -12'sd6;
+  assign second_count = (chip_len_m1 == 8'd0) ? 8'd0 : 8'd1;
+  assign second_index = ((chip_len_m1 == 8'd0) && (code_len_m1 != 4'd0)) ? 4'd1 : 4'd0;
+
+  // per axis: the state of the next instant, its reference, and the reference in use
+  // a step takes the prepared values, so c1 has neither adder nor table
+  for (genvar a = 0; a < 2; a++) begin : g_axis
+    logic        axis_clk;
+    logic        chip_wrap;
+    logic        code_wrap;
+    logic [7:0]  ahead_count;
+    logic [3:0]  ahead_index;
+    logic [23:0] phase_q;
+    logic [7:0]  count_q;
+    logic [3:0]  index_q;
+    logic [23:0] ahead_q;
+    logic signed [REF_BITS-1:0] next_i_q;
+    logic signed [REF_BITS-1:0] next_q_q;
+    logic signed [REF_BITS-1:0] now_i_q;
+    logic signed [REF_BITS-1:0] now_q_q;
+
+    assign chip_wrap = (count_q == chip_len_m1);
+    assign code_wrap = (index_q == code_len_m1);
+    assign ahead_count = chip_wrap ? 8'd0 : count_q + 8'd1;
+    assign ahead_index = (chip_wrap && code_wrap) ? 4'd0 : index_q + {3'd0, chip_wrap};
+
+    clock_gate u_axis_gate (
+      .clk       (clk),
+      .enable    (step_copy && (axis_copy == 1'(a))),
+      .scan_en   (scan_en),
+      .gated_clk (axis_clk)
+    );
+
+    always_ff @(posedge axis_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_q <= '0;
+        count_q <= '0;
+        index_q <= '0;
+        now_i_q <= '0;
+        now_q_q <= '0;
+      end else if (first_copy) begin
+        phase_q <= freq_word;
+        count_q <= second_count;
+        index_q <= second_index;
+        now_i_q <= restart_i;
+        now_q_q <= restart_q;
+      end else begin
+        phase_q <= ahead_q;
+        count_q <= ahead_count;
+        index_q <= ahead_index;
+        now_i_q <= next_i_q;
+        now_q_q <= next_q_q;
+      end
+    end
+
+    // the phase after next, ready one cycle after each step
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead_q <= '0;
+      end else begin
+        ahead_q <= phase_q + freq_word;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        next_i_q <= '0;
+        next_q_q <= '0;
+      end else if (fold_axis == 1'(a)) begin
+        next_i_q <= cos_negative ? -cos_value : cos_value;
+        next_q_q <= sin_negative ? -sin_value : sin_value;
+      end
+    end
+
+    assign next_phase[a] = phase_q;
+    assign next_index[a] = index_q;
+    assign next_i[a] = next_i_q;
+    assign next_q[a] = next_q_q;
+    assign now_i[a] = now_i_q;
+    assign now_q[a] = now_q_q;
+  end
+
+  // table of the next instants, shared by the axes in turn
+  // an axis steps at most once in eight cycles, and its next reference is
+  // ready at most four cycles after a step
+  assign turn_phase = next_phase[turn][23:14];
+  assign turn_chip = code[next_index[turn]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      turn <= 1'b0;
+      fold_axis <= 1'b0;
       fold_index <= '0;
       sin_negative <= 1'b0;
       cos_negative <= 1'b0;
     end else begin
-      fold_index <= phase_used[7:0] ^ {8{phase_used[8]}};
-      sin_negative <= phase_used[9] ^ !chip;
-      cos_negative <= phase_used[9] ^ phase_used[8] ^ !chip;
+      turn <= !turn;
+      fold_axis <= turn;
+      fold_index <= turn_phase[7:0] ^ {8{turn_phase[8]}};
+      sin_negative <= turn_phase[9] ^ !turn_chip;
+      cos_negative <= turn_phase[9] ^ turn_phase[8] ^ !turn_chip;
     end
   end
 
-  // c2: table, sign and chip
   assign sin_magnitude = quarter_sine(fold_index);
   assign cos_magnitude = quarter_sine(~fold_index);
   assign sin_value = {1'b0, sin_magnitude};
   assign cos_value = {1'b0, cos_magnitude};
 
+  // c2: the reference of the sample's instant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_i <= '0;
@@ -413,9 +447,15 @@ module ref_gen
     end else if (!enable) begin
       ref_i <= '0;
       ref_q <= '0;
+    end else if (step_copy && first_copy) begin
+      ref_i <= restart_i;
+      ref_q <= restart_q;
+    end else if (step_copy) begin
+      ref_i <= next_i[axis_copy];
+      ref_q <= next_q[axis_copy];
     end else begin
-      ref_i <= cos_negative ? -cos_value : cos_value;
-      ref_q <= sin_negative ? -sin_value : sin_value;
+      ref_i <= now_i[axis_copy];
+      ref_q <= now_q[axis_copy];
     end
   end
 

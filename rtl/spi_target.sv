@@ -47,7 +47,9 @@ module spi_target (
   logic        read;
   logic [11:0] addr;
   logic [31:0] shift_in;
-  logic [31:0] shift_out;
+  logic [30:0] shift_out;
+  logic        shift_load;
+  logic        miso_out;
 
   logic        in_clk;
   logic        out_clk;
@@ -203,6 +205,8 @@ module spi_target (
   end
 
   // transmit shifter, loaded at the rising edge before the host samples bit 31
+  assign shift_load = read && byte_end && (phase == DUMMY || word_end);
+
   clock_gate u_out_gate (
     .clk       (clk),
     .enable    (step | cs_end),
@@ -215,13 +219,29 @@ module spi_target (
       shift_out <= '0;
     end else if (!active) begin
       shift_out <= '0;
-    end else if (read && byte_end && (phase == DUMMY || word_end)) begin
-      shift_out <= bus_rdata;
+    end else if (shift_load) begin
+      shift_out <= bus_rdata[30:0];
     end else begin
-      shift_out <= {shift_out[30:0], 1'b0};
+      shift_out <= {shift_out[29:0], 1'b0};
     end
   end
 
-  assign spi_miso = shift_out[31];
+  // the pad's own register, on the ungated clock so that it can sit at the pad
+  // with nothing else on its output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miso_out <= 1'b0;
+    end else if (step || cs_end) begin
+      if (!active) begin
+        miso_out <= 1'b0;
+      end else if (shift_load) begin
+        miso_out <= bus_rdata[31];
+      end else begin
+        miso_out <= shift_out[30];
+      end
+    end
+  end
+
+  assign spi_miso = miso_out;
 
 endmodule

@@ -39,9 +39,10 @@ module track (
 
   logic        active;
   logic [1:0]  slot;
-  logic [1:0]  step;
+  logic [2:0]  step;
   logic [3:0]  update_clk;
-  logic [2:0]  step_clk;
+  logic [3:0]  step_clk;
+  logic [15:0] gate_copy;
 
   // track state per slot
   logic [1:0]  history [4];
@@ -86,38 +87,46 @@ module track (
   logic        case_coast;
   logic        case_restart;
 
-  // sequence, four steps per slot
+  // step 4, update from the registered decision
+  logic        take_none;
+  logic        take_start;
+  logic        take_follow;
+  logic        take_coast;
+  logic        take_restart;
+  logic [3:0]  coast_misses;
+
+  // sequence, five steps per slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       slot <= 2'd0;
-      step <= 2'd0;
+      step <= 3'd0;
       publish <= 1'b0;
     end else begin
       publish <= 1'b0;
       if (peak_done && !active) begin
         active <= 1'b1;
         slot <= 2'd0;
-        step <= 2'd0;
+        step <= 3'd0;
       end else if (active) begin
-        if (step == 2'd3) begin
-          step <= 2'd0;
+        if (step == 3'd4) begin
+          step <= 3'd0;
           slot <= slot + 2'd1;
           if (slot == 2'd3) begin
             active <= 1'b0;
             publish <= 1'b1;
           end
         end else begin
-          step <= step + 2'd1;
+          step <= step + 3'd1;
         end
       end
     end
   end
 
-  for (genvar k = 0; k < 3; k++) begin : g_step
+  for (genvar k = 0; k < 4; k++) begin : g_step
     clock_gate u_step_gate (
       .clk       (clk),
-      .enable    (active && step == 2'(k)),
+      .enable    (active && step == 3'(k)),
       .scan_en   (scan_en),
       .gated_clk (step_clk[k])
     );
@@ -178,9 +187,19 @@ module track (
     end
   end
 
+  // gate copy beside the comparators
+  // the host writes GATE at any time, so taking it one cycle later is not seen
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_copy <= '0;
+    end else begin
+      gate_copy <= gate;
+    end
+  end
+
   // step 3, the cases of the track table
-  assign within_gate = (error_x <= $signed({1'b0, gate})) && (error_x >= -$signed({1'b0, gate}))
-                       && (error_y <= $signed({1'b0, gate})) && (error_y >= -$signed({1'b0, gate}));
+  assign within_gate = (error_x <= $signed({1'b0, gate_copy})) && (error_x >= -$signed({1'b0, gate_copy}))
+                       && (error_y <= $signed({1'b0, gate_copy})) && (error_y >= -$signed({1'b0, gate_copy}));
   assign limit = (miss_limit == 4'd0) ? 4'd1 : miss_limit;
   assign misses_next = {1'b0, old_misses} + 5'd1;
   assign case_none = !present;
@@ -189,60 +208,105 @@ module track (
   assign case_coast = present && (old_history != 2'd0) && !within_gate && (misses_next < {1'b0, limit});
   assign case_restart = present && (old_history != 2'd0) && !within_gate && (misses_next >= {1'b0, limit});
 
+  always_ff @(posedge step_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      take_none <= 1'b0;
+      take_start <= 1'b0;
+      take_follow <= 1'b0;
+      take_coast <= 1'b0;
+      take_restart <= 1'b0;
+      coast_misses <= 4'd0;
+    end else begin
+      take_none <= case_none;
+      take_start <= case_start;
+      take_follow <= case_follow;
+      take_coast <= case_coast;
+      take_restart <= case_restart;
+      coast_misses <= misses_next[3:0];
+    end
+  end
+
+  // step 4, state and report of the slot
   for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic [1:0]  history_q;
+    logic [15:0] state_x_q;
+    logic [15:0] state_y_q;
+    logic [15:0] vel_x_q;
+    logic [15:0] vel_y_q;
+    logic [3:0]  misses_q;
+    logic [15:0] report_pos_x_q;
+    logic [15:0] report_pos_y_q;
+    logic        report_present_q;
+    logic        report_accepted_q;
+    logic        report_restarted_q;
+    logic [3:0]  report_misses_q;
+
     clock_gate u_update_gate (
       .clk       (clk),
-      .enable    (active && step == 2'd3 && slot == 2'(s)),
+      .enable    (active && step == 3'd4 && slot == 2'(s)),
       .scan_en   (scan_en),
       .gated_clk (update_clk[s])
     );
 
     always_ff @(posedge update_clk[s] or negedge rst_n) begin
       if (!rst_n) begin
-        history[s] <= 2'd0;
-        state_x[s] <= '0;
-        state_y[s] <= '0;
-        vel_x[s] <= '0;
-        vel_y[s] <= '0;
-        misses[s] <= 4'd0;
-        report_pos_x[s] <= '0;
-        report_pos_y[s] <= '0;
-        report_present[s] <= 1'b0;
-        report_accepted[s] <= 1'b0;
-        report_restarted[s] <= 1'b0;
-        report_misses[s] <= 4'd0;
+        history_q <= 2'd0;
+        state_x_q <= '0;
+        state_y_q <= '0;
+        vel_x_q <= '0;
+        vel_y_q <= '0;
+        misses_q <= 4'd0;
+        report_pos_x_q <= '0;
+        report_pos_y_q <= '0;
+        report_present_q <= 1'b0;
+        report_accepted_q <= 1'b0;
+        report_restarted_q <= 1'b0;
+        report_misses_q <= 4'd0;
       end else begin
-        if (case_none) begin
-          history[s] <= 2'd0;
-          misses[s] <= 4'd0;
-        end else if (case_start || case_restart) begin
-          history[s] <= 2'd1;
-          state_x[s] <= meas_x;
-          state_y[s] <= meas_y;
-          vel_x[s] <= '0;
-          vel_y[s] <= '0;
-          misses[s] <= 4'd0;
-        end else if (case_follow) begin
-          history[s] <= 2'd2;
-          state_x[s] <= meas_x;
-          state_y[s] <= meas_y;
-          vel_x[s] <= new_vel_x;
-          vel_y[s] <= new_vel_y;
-          misses[s] <= 4'd0;
+        if (take_none) begin
+          history_q <= 2'd0;
+          misses_q <= 4'd0;
+        end else if (take_start || take_restart) begin
+          history_q <= 2'd1;
+          state_x_q <= meas_x;
+          state_y_q <= meas_y;
+          vel_x_q <= '0;
+          vel_y_q <= '0;
+          misses_q <= 4'd0;
+        end else if (take_follow) begin
+          history_q <= 2'd2;
+          state_x_q <= meas_x;
+          state_y_q <= meas_y;
+          vel_x_q <= new_vel_x;
+          vel_y_q <= new_vel_y;
+          misses_q <= 4'd0;
         end else begin
-          state_x[s] <= pred_x;
-          state_y[s] <= pred_y;
-          misses[s] <= misses_next[3:0];
+          state_x_q <= pred_x;
+          state_y_q <= pred_y;
+          misses_q <= coast_misses;
         end
 
-        report_pos_x[s] <= case_coast ? pred_x : meas_x;
-        report_pos_y[s] <= case_coast ? pred_y : meas_y;
-        report_present[s] <= present;
-        report_accepted[s] <= case_start || case_follow || case_restart;
-        report_restarted[s] <= case_restart;
-        report_misses[s] <= case_coast ? misses_next[3:0] : 4'd0;
+        report_pos_x_q <= take_coast ? pred_x : meas_x;
+        report_pos_y_q <= take_coast ? pred_y : meas_y;
+        report_present_q <= !take_none;
+        report_accepted_q <= take_start || take_follow || take_restart;
+        report_restarted_q <= take_restart;
+        report_misses_q <= take_coast ? coast_misses : 4'd0;
       end
     end
+
+    assign history[s] = history_q;
+    assign state_x[s] = state_x_q;
+    assign state_y[s] = state_y_q;
+    assign vel_x[s] = vel_x_q;
+    assign vel_y[s] = vel_y_q;
+    assign misses[s] = misses_q;
+    assign report_pos_x[s] = report_pos_x_q;
+    assign report_pos_y[s] = report_pos_y_q;
+    assign report_present[s] = report_present_q;
+    assign report_accepted[s] = report_accepted_q;
+    assign report_restarted[s] = report_restarted_q;
+    assign report_misses[s] = report_misses_q;
   end
 
   // amplitudes and frame number hold still until the next frame's peak search

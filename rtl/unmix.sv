@@ -1,6 +1,8 @@
 module unmix #(
-  // cycles from lane_rd_sel to lane_rd_bus, 0 to 2
-  parameter int BUS_DELAY = 1
+  // cycles from lane_rd_sel to lane_rd_bus, 0 to 3
+  parameter int BUS_DELAY = 1,
+  // cycles from lane_rd_sel to the register that reads the lane hold registers
+  parameter int SELECT_DELAY = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,7 +52,7 @@ module unmix #(
   localparam int HIGH_BITS = ACC_WIDTH - LOW_BITS;
   localparam int STREAM_LAST = 28 + BUS_DELAY;
   localparam int READY_PHASE = 25 + BUS_DELAY;
-  localparam logic [5:0] REQUEST_SUM = 6'd27;
+  localparam logic [5:0] REQUEST_SUM = 6'(27 + SELECT_DELAY);
   localparam logic signed [Z_BITS-1:0] Z_MAX = {1'b0, {(Z_BITS-1){1'b1}}};
   localparam logic signed [Z_BITS-1:0] Z_MIN = {1'b1, {(Z_BITS-1){1'b0}}};
   localparam logic [ACC_WIDTH-1:0] BOOTH_OFFSET = 37'h1d55580000;
@@ -85,7 +87,7 @@ module unmix #(
   logic        wait_flag;
   logic        tok_waited;
   logic [4:0]  latency_count;
-  logic [4:0]  token_latency;
+  logic [5:0]  request_phase;
   logic        measuring;
   logic        arrival;
 
@@ -105,7 +107,6 @@ module unmix #(
   logic        next_free;
   logic        next_full;
   logic signed [Z_BITS-1:0] next_word [8];
-  logic [7:0]  next_clk;
 
   // line computation
   logic        compute_active;
@@ -137,6 +138,16 @@ module unmix #(
   logic [7:0]  booth_two;
   logic [7:0]  booth_neg;
   logic [7:0]  booth_flip [2];
+
+  // registered operands and booth digits
+  logic        mult_valid;
+  logic        mult_first;
+  logic        mult_last;
+  logic [1:0]  mult_pen;
+  logic signed [Z_BITS-1:0] mult_z [2];
+  logic [7:0]  mult_one;
+  logic [7:0]  mult_two;
+  logic [7:0]  mult_flip [2];
   logic [ACC_WIDTH-1:0] row [2][9];
   logic [ACC_WIDTH-1:0] tree_sum [2];
   logic [ACC_WIDTH-1:0] tree_carry [2];
@@ -237,7 +248,7 @@ module unmix #(
   assign avail_x = !next_bank_x[4] && ready_x[next_bank_x[3:0]];
   assign avail_y = !next_bank_y[4] && ready_y[next_bank_y[3:0]];
   assign pick_y = avail_y && (!avail_x || !last_axis);
-  assign seq_load = (!seq_valid || (issue && seq_chan == 3'd7)) && (avail_x || avail_y) && !aborted && !abort;
+  assign seq_load = !seq_valid && (avail_x || avail_y) && !aborted && !abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,9 +287,9 @@ module unmix #(
 
   // token request
   // the next token may only land in the lane hold registers after the last word of
-  // the current stream has left them, so it is sent token_latency cycles ahead
+  // the current stream has left them, so it is sent the token latency ahead
   assign slot_open = !aborted && !tok_req && !in_flight && !stale && !hold_pending
-                     && (!stream_active || (stream_phase + 6'(token_latency) >= REQUEST_SUM));
+                     && (!stream_active || (stream_phase >= request_phase));
   assign issue = slot_open && seq_valid && !abort;
   assign arrival = tok_data_valid && !stale;
 
@@ -321,12 +332,12 @@ module unmix #(
     end
   end
 
-  // token latency, acknowledge to read data
+  // token latency, acknowledge to read data, kept as the stream phase at which to ask
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       measuring <= 1'b0;
       latency_count <= 5'd0;
-      token_latency <= 5'd0;
+      request_phase <= REQUEST_SUM;
     end else begin
       if (tok_ack) begin
         measuring <= 1'b1;
@@ -337,7 +348,7 @@ module unmix #(
         latency_count <= latency_count + 5'd1;
       end
       if (measuring && tok_data_valid) begin
-        token_latency <= latency_count;
+        request_phase <= (6'(latency_count) >= REQUEST_SUM) ? 6'd0 : REQUEST_SUM - 6'(latency_count);
       end
     end
   end
@@ -384,8 +395,8 @@ module unmix #(
         end
       end
 
-      // the next words may only land once the copy is done
-      if (compute_active && compute_phase == 5'd1) begin
+      // the first next word lands at least three cycles after this, after the copy
+      if (compute_active && compute_phase == 5'd0) begin
         next_free <= 1'b1;
       end else if (stream_start) begin
         next_free <= 1'b0;
@@ -407,20 +418,25 @@ module unmix #(
   assign word_sat = word_above ? Z_MAX : word_below ? Z_MIN : word_shifted[Z_BITS-1:0];
 
   for (genvar k = 0; k < 8; k++) begin : g_next
+    logic                     next_clk;
+    logic signed [Z_BITS-1:0] word_q;
+
     clock_gate u_next_gate (
       .clk       (clk),
       .enable    (sample && sample_index == 3'(k)),
       .scan_en   (scan_en),
-      .gated_clk (next_clk[k])
+      .gated_clk (next_clk)
     );
 
-    always_ff @(posedge next_clk[k] or negedge rst_n) begin
+    always_ff @(posedge next_clk or negedge rst_n) begin
       if (!rst_n) begin
-        next_word[k] <= '0;
+        word_q <= '0;
       end else begin
-        next_word[k] <= word_sat;
+        word_q <= word_sat;
       end
     end
+
+    assign next_word[k] = word_q;
   end
 
   // line start and copy
@@ -553,6 +569,32 @@ module unmix #(
   assign booth_flip[0] = booth_neg ^ {8{op_second}};
   assign booth_flip[1] = booth_neg;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mult_valid <= 1'b0;
+      mult_first <= 1'b0;
+      mult_last <= 1'b0;
+      mult_pen <= 2'd0;
+      mult_one <= '0;
+      mult_two <= '0;
+      for (int m = 0; m < 2; m++) begin
+        mult_z[m] <= '0;
+        mult_flip[m] <= '0;
+      end
+    end else begin
+      mult_valid <= (op_first || op_second) && !abort;
+      mult_first <= op_first && (op_index[1:0] == 2'd0);
+      mult_last <= op_second && (op_index[1:0] == 2'd3);
+      mult_pen <= op_index[3:2];
+      mult_one <= booth_one;
+      mult_two <= booth_two;
+      for (int m = 0; m < 2; m++) begin
+        mult_z[m] <= op_z[m];
+        mult_flip[m] <= booth_flip[m];
+      end
+    end
+  end
+
   // partial products with folded sign extension, then a 9 to 2 carry-save tree
   // the last row holds the booth increments and minus the sum of the 2^19 row offsets
   for (genvar m = 0; m < 2; m++) begin : g_mult
@@ -564,10 +606,10 @@ module unmix #(
     for (genvar i = 0; i < 8; i++) begin : g_row
       logic [18:0] magnitude;
       logic [18:0] partial;
-      assign magnitude = booth_one[i] ? {op_z[m][Z_BITS-1], op_z[m]} : booth_two[i] ? {op_z[m], 1'b0} : 19'd0;
-      assign partial = magnitude ^ {19{booth_flip[m][i]}};
+      assign magnitude = mult_one[i] ? {mult_z[m][Z_BITS-1], mult_z[m]} : mult_two[i] ? {mult_z[m], 1'b0} : 19'd0;
+      assign partial = magnitude ^ {19{mult_flip[m][i]}};
       assign row[m][i] = ACC_WIDTH'({!partial[18], partial}) << (2 * i);
-      assign increments[2*i] = booth_flip[m][i];
+      assign increments[2*i] = mult_flip[m][i];
       assign increments[2*i+1] = 1'b0;
     end
 
@@ -604,10 +646,10 @@ module unmix #(
         p1_carry[m] <= '0;
       end
     end else begin
-      p1_valid <= (op_first || op_second) && !abort;
-      p1_first <= op_first && (op_index[1:0] == 2'd0);
-      p1_last <= op_second && (op_index[1:0] == 2'd3);
-      p1_pen <= op_index[3:2];
+      p1_valid <= mult_valid && !abort;
+      p1_first <= mult_first;
+      p1_last <= mult_last;
+      p1_pen <= mult_pen;
       for (int m = 0; m < 2; m++) begin
         p1_sum[m] <= tree_sum[m];
         p1_carry[m] <= tree_carry[m];
@@ -777,6 +819,8 @@ module unmix #(
   assign amp_value = (amp_total[20:19] != 2'b00) ? 16'hffff : amp_total[18:3];
 
   for (genvar p = 0; p < 4; p++) begin : g_field
+    logic [15:0] field_q;
+
     clock_gate u_field_gate (
       .clk       (clk),
       .enable    (mag2_valid && mag2_pen == 2'(p)),
@@ -786,11 +830,13 @@ module unmix #(
 
     always_ff @(posedge field_clk[p] or negedge rst_n) begin
       if (!rst_n) begin
-        amp_wdata[16*p +: 16] <= '0;
+        field_q <= '0;
       end else begin
-        amp_wdata[16*p +: 16] <= amp_value;
+        field_q <= amp_value;
       end
     end
+
+    assign amp_wdata[16*p +: 16] = field_q;
   end
 
   // amp write after the last pen
@@ -834,14 +880,10 @@ module unmix #(
   assign axis_done = {written_y[7], written_x[7]};
 
   assign busy = seq_valid || tok_req || in_flight || stale || hold_pending || stream_active || next_full
-                || compute_active || fetch_1 || fetch_2 || op_first || op_second || p1_valid || acc_done
+                || compute_active || fetch_1 || fetch_2 || op_first || op_second || mult_valid || p1_valid || acc_done
                 || mag1_valid || mag2_valid || amp_we;
 
   // the unmixer is the first cfg requester
-  always_ff @(posedge clk) begin
-    if (cfg_req) begin
-      assert (cfg_gnt);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) cfg_req |-> cfg_gnt);
 
 endmodule

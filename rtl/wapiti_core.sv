@@ -122,6 +122,9 @@ module wapiti_core
   logic [LINE_BITS-1:0]   tok_line;
   logic                   tok_ack;
   logic [2:0]             lane_rd_sel;
+  logic [CHANNELS-1:0][ACC_BITS-1:0] channel_word;
+  logic                   bus_channel_1;
+  logic                   bus_channel_2;
   logic [ACC_BITS-1:0]    lane_rd_bus;
   logic                   unmix_cfg_req;
   logic [7:0]             unmix_cfg_addr;
@@ -229,6 +232,7 @@ module wapiti_core
   logic [MACROS-1:0]      bist_result;
 
   // scan ports
+  logic [7:0]             scan_in;
   logic [7:0]             scan_out;
 
   // core and group clocks
@@ -513,18 +517,43 @@ module wapiti_core
     end
   end
 
-  // lane read bus, one cycle after the select
+  // lane read bus, three cycles after the select
+  // each lane channel takes its own copy of the select and picks one of its hold
+  // registers, so only registers drive the long wires to and from the channels
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_read
+    logic [1:0]          sel_copy;
+    logic [ACC_BITS-1:0] word_q;
+
+    (* keep *)
+    always_ff @(posedge group_clk[slot_group(2 * channel)] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        sel_copy <= '0;
+        word_q <= '0;
+      end else begin
+        sel_copy <= lane_rd_sel[1:0];
+        word_q <= hold_data[4 * channel + 32'(sel_copy)];
+      end
+    end
+
+    assign channel_word[channel] = word_q;
+  end
+
   always_ff @(posedge group_clk[GROUP_UNMIX] or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      bus_channel_1 <= 1'b0;
+      bus_channel_2 <= 1'b0;
       lane_rd_bus <= '0;
     end else begin
-      lane_rd_bus <= hold_data[lane_rd_sel];
+      bus_channel_1 <= lane_rd_sel[2];
+      bus_channel_2 <= bus_channel_1;
+      lane_rd_bus <= channel_word[bus_channel_2];
     end
   end
 
   // unmixer
   unmix #(
-    .BUS_DELAY (1)
+    .BUS_DELAY    (3),
+    .SELECT_DELAY (1)
   ) u_unmix (
     .clk            (group_clk[GROUP_UNMIX]),
     .rst_n          (core_rst_n),
@@ -822,44 +851,94 @@ module wapiti_core
     .result     (bist_result)
   );
 
+  // scan inputs, held low in functional mode so the AFE data pins reach no
+  // chain there
+  sg13g2_and2_1 u_scan_in_0 (
+    .A (afex_data[0]),
+    .B (test_mode),
+    .X (scan_in[0])
+  );
+
+  sg13g2_and2_1 u_scan_in_1 (
+    .A (afex_data[1]),
+    .B (test_mode),
+    .X (scan_in[1])
+  );
+
+  sg13g2_and2_1 u_scan_in_2 (
+    .A (afex_data[2]),
+    .B (test_mode),
+    .X (scan_in[2])
+  );
+
+  sg13g2_and2_1 u_scan_in_3 (
+    .A (afex_data[3]),
+    .B (test_mode),
+    .X (scan_in[3])
+  );
+
+  sg13g2_and2_1 u_scan_in_4 (
+    .A (afey_data[0]),
+    .B (test_mode),
+    .X (scan_in[4])
+  );
+
+  sg13g2_and2_1 u_scan_in_5 (
+    .A (afey_data[1]),
+    .B (test_mode),
+    .X (scan_in[5])
+  );
+
+  sg13g2_and2_1 u_scan_in_6 (
+    .A (afey_data[2]),
+    .B (test_mode),
+    .X (scan_in[6])
+  );
+
+  sg13g2_and2_1 u_scan_in_7 (
+    .A (afey_data[3]),
+    .B (test_mode),
+    .X (scan_in[7])
+  );
+
   // scan chain ports, rewired to the chain ends when the chains are stitched
   sg13g2_buf_1 u_scan_out_0 (
-    .A (afex_data[0]),
+    .A (scan_in[0]),
     .X (scan_out[0])
   );
 
   sg13g2_buf_1 u_scan_out_1 (
-    .A (afex_data[1]),
+    .A (scan_in[1]),
     .X (scan_out[1])
   );
 
   sg13g2_buf_1 u_scan_out_2 (
-    .A (afex_data[2]),
+    .A (scan_in[2]),
     .X (scan_out[2])
   );
 
   sg13g2_buf_1 u_scan_out_3 (
-    .A (afex_data[3]),
+    .A (scan_in[3]),
     .X (scan_out[3])
   );
 
   sg13g2_buf_1 u_scan_out_4 (
-    .A (afey_data[0]),
+    .A (scan_in[4]),
     .X (scan_out[4])
   );
 
   sg13g2_buf_1 u_scan_out_5 (
-    .A (afey_data[1]),
+    .A (scan_in[5]),
     .X (scan_out[5])
   );
 
   sg13g2_buf_1 u_scan_out_6 (
-    .A (afey_data[2]),
+    .A (scan_in[6]),
     .X (scan_out[6])
   );
 
   sg13g2_buf_1 u_scan_out_7 (
-    .A (afey_data[3]),
+    .A (scan_in[7]),
     .X (scan_out[7])
   );
 

@@ -2,7 +2,7 @@ include = "signoff/wapiti.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 

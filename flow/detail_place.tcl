@@ -1,0 +1,86 @@
+source flow/common.tcl
+load_stage 9_stitch
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use $dont_use
+# the pads drive the board, so no buffer goes between a pad and its pin
+foreach port [concat [all_inputs] [all_outputs]] {
+  set_dont_touch [get_nets [get_name $port]]
+}
+# each stagger step is a chain of delay cells sized for about 10 ns, which func mode does not time
+set stagger_cells [get_cells $stagger_instances]
+if {[llength $stagger_cells] == 0} {
+  fail "no cells match $stagger_instances"
+}
+set_dont_touch $stagger_cells
+
+estimate_parasitics -placement
+repair_design
+report_timing_figures 10_place_repair_design
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+report_timing_figures 10_place_repair_timing
+
+# repair buffers join no group, so every free cell that lies in a region joins it before legalization
+set block [ord::get_db_block]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+puts "place: $joined free cells joined the region they lie in"
+
+# a repair buffer over a memory row can be far from any row outside the regions
+detailed_placement -max_displacement {800 600}
+optimize_mirroring
+check_placement -verbose
+
+# repair buffers, by the grid's own connection rules
+global_connect
+
+estimate_parasitics -placement
+report_timing_figures 10_place
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $flow_dir/10_place_setup.rpt
+report_checks -path_delay min -digits 3 > $flow_dir/10_place_hold.rpt
+
+# worst endpoints, one path each, and the units that hold them
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {![regexp {^u_core\.((g_\w+\[\d+\]\.)?u_\w+)} $endpoint -> unit]} {
+    set unit [expr {[string match u_core.* $endpoint] ? "u_core" : "chip"}]
+  }
+  lappend worst [list [get_property $path slack] $unit $endpoint [get_full_name [get_property $path startpoint]]]
+}
+set worst [lrange [lsort -real -index 0 $worst] 0 19]
+set units [dict create]
+foreach row $worst {
+  lassign $row slack unit endpoint startpoint
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list 0 $slack $startpoint]
+  }
+  dict set units $unit [lreplace [dict get $units $unit] 0 0 [expr {[lindex [dict get $units $unit] 0] + 1}]]
+}
+set channel [open $flow_dir/10_place_endpoints.rpt w]
+puts $channel "unit endpoints worst_slack_ns worst_startpoint"
+dict for {unit figures} $units {
+  puts $channel [format "%s %d %.3f %s" $unit {*}$figures]
+}
+puts $channel "\nslack_ns unit endpoint startpoint"
+foreach row $worst {
+  puts $channel [format "%.3f %s %s %s" {*}$row]
+}
+close $channel
+
+write_def $flow_dir/10_place.def
+save_stage 10_place

@@ -1,0 +1,2 @@
+source flow/settings.tcl
+puts [set [lindex $argv 0]]

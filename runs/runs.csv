@@ -1,0 +1,13 @@
+run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,notes
+place_keepout_blockage,2026-12-22,uncommitted,floorplan to global placement,,,,,,623480,GPL-0301: keep-out blockage counted in every region (record: Global placement, regions and the keep-out)
+place_timing_driven,2026-12-22,uncommitted,global placement,,,,,,623480,timing-driven global placement stopped with RSZ-2008 (record: Global placement, regions and the keep-out)
+place_wrappers_outside_regions,2026-12-22,uncommitted,detailed placement,,,,,,623480,DPL-0036 on 219 cells outside the lane regions (record: Global placement, regions and the keep-out)
+pdn_core_metal5,2026-12-22,uncommitted,power grid,,,,,,623480,PDN-0179 with Metal5 straps in the core grid (record: Power grid, Metal5 straps in the core grid)
+place_first,2026-12-22,uncommitted,detailed placement,-6.217,-1472.0,-0.636,,,757868,buffers between output pads and pins; checker found them (record: Floorplan check on the first detailed placement)
+place_trial,2026-12-22,uncommitted,detailed placement,-5.359,-1451.7,-0.636,,,757443,slow corner; ideal clocks; check_floorplan 6 passed 1 not checked; ci-flow fails on 780 pins with multiple clocks (record: Trial synthesis and first placement of the full core)
+ci_flow_global_place,2026-12-22,uncommitted,global placement,,,,,,728166,checks pass after the SDC change; 15 cells in the keep-out before legalization (record: CI flow on the stitched placement)
+ci_flow_supply_pins,2026-12-22,uncommitted,detailed placement,,,,,,,7950 supply pins of repair buffers without a net (record: CI flow on the stitched placement)
+stitch_first,2026-12-22,uncommitted,detailed placement,-4.038,-30.763,-0.658,,,,previous RTL with 7195 scan flops; groups 24.6/26.2/24.6/24.6%; scan input hops worst (record: Scan chains by stagger group)
+place_setup_repair,2026-12-22,uncommitted,detailed placement,-4.035,-32.173,-0.653,,,815922,slow corner; ideal clocks; groups 24.7/26.2/25.2/23.8%; 8 worst are scan input hops; ci-flow and ci-early pass (record: Setup repair in detailed placement)
+place_setup_repair_scan_input_false_path,2026-12-22,uncommitted,detailed placement,-0.764,-3.905,-0.653,,,,scratch SDC with a false path from the scan inputs to SCD; -0.003 ns before legalization; the early run fails that false path in constrained (record: Setup repair in detailed placement)
+place_second_repair,2026-12-22,uncommitted,detailed placement,-0.699,-3.074,-0.653,,,,second repair_timing and legalization on the scratch SDC run; not kept (record: Setup repair in detailed placement)
