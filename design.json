@@ -28,18 +28,55 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.35, "target_ns": 7.35},
-    {"port": "afex_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "afey_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 7.35,
+      "target_ns": 7.35
+    },
+    {
+      "port": "afex_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "afey_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "wapiti_tb",
-    "files": ["tb/wapiti_tb.sv"],
+    "files": [
+      "tb/wapiti_tb_pkg.sv",
+      "tb/afe_model.sv",
+      "tb/spi_host.sv",
+      "tb/wapiti_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/vectors"],
+    "data": [
+      "tests/cases/vectors"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=r1_ghost",
+      "+test=code_align",
+      "+test=cases",
+      "+test=resets",
+      "+test=reset_sweep +seed=1",
+      "+test=bist",
+      "+test=spi",
+      "+test=rx_cfg",
+      "+test=afe_clock",
+      "+test=frame_start",
+      "+test=fifo_full +slow_clk_ns=16"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/wapiti_model.py",
@@ -49,7 +86,15 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["sdc/wapiti_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "sdc/wapiti_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -21,7 +21,7 @@ Findings
      - The reference phase was reset once per frame. A line of bank b starts 8 x DWELL x b samples into the frame, so each slot's reference is rotated against the others and one matrix is exact only for bank 0. With pens at 100 and 110 kHz, DWELL 512 and codes sharing half their chips, the ghost of a silent pen was 4% on bank 0 and 48 to 60% on banks 1 to 15 in a numerical model.
      - High
      - Every slot's phase and chip sequencer restarts at the first instant of each dwell, separately for each axis, and steps once per instant.
-     - Model analysis of the ghost on every bank. ``+test=r1_r4_cases``: two pens off the 1/T_dwell grid and one silent slot, ghost checked on every bank and channel.
+     - Model analysis of the ghost on every bank. ``+test=r1_ghost``: two pens off the 1/T_dwell grid and one silent slot, ghost checked on every bank and channel through the reports.
    * - R2
      - A 110 um lane channel less two 20 um halos is 70 x 1,600 = 112,000 um2, while its four lanes and two ``ref_gen`` (7,000 cells at about 18 um2) need about 126,000 um2, 113% before clock and buffer cells. 1,480 macro pins also face the channel.
      - High
@@ -41,7 +41,7 @@ Findings
      - If ``afex_clk`` stops mid-frame, bank 15 never ends, every later frame start is ignored, and a soft reset carried by a toggle synchronizer needs the stopped clock, so only ``rst_n`` recovers. After an odd number of frames a soft reset cleared the AFE end of the start toggle, and the receiver started an unrequested frame.
      - High
      - The soft reset asserts the AFE domain's reset asynchronously through ``reset_sync`` and clears the core ends of that receiver's toggles. A frame timeout (2 ms against the longest frame) ends the frame and flags the axis. No AFE control bit depends on a clock that the AFE may stop, so the power-down bit was removed.
-     - ``+test=resets``: soft reset after one frame and after two, in each cycle of the handshake. ``+test=afe_faults``: ``afex_clk`` stopped for 2 ms mid-dwell, and started 50 us after ``rst_n``. No unrequested sync or completion appears, and ``irq`` resumes.
+     - ``+test=resets``: soft reset after one frame and after two, in each cycle of the handshake. ``+test=afe_clock``: ``afex_clk`` stopped for 2 ms mid-dwell, and started 50 us after ``rst_n``. No unrequested sync or completion appears, and ``irq`` resumes.
    * - R6
      - Macro address and data inputs need 0.85 to 1.03 ns of hold at slow and 0.34 to 0.40 ns at fast, with negative setup. With a balanced tree about 600 macro inputs would need delay cells, against the 8% hold-buffer limit.
      - High
@@ -56,7 +56,7 @@ Findings
      - The AFE domain captured the receiver settings 6 to 17 core cycles after the start toggle. An SPI write in that window could be captured half old and half new (``SYNC_LAT`` 0111 to 1000 seen as 1111).
      - Medium
      - A hold register loaded at frame start and held until the AFE domain acknowledges.
-     - ``+test=frames``: an SPI write swept across every cycle of the handshake. The AFE copy is either the old or the new value.
+     - ``+test=rx_cfg``: an SPI write swept across every cycle of the handshake. The AFE copy is either the old or the new value.
    * - R9
      - East holds 14 controls and 6 supplies (20 pads) and west 13 and 4 (17), where the plan had 19 and 18, so the minimum die is 1,960 um, not 1,880 um. AMP1 at y 960 sat 12 um above slot 0's row, inside its 20 um halo, and at x 0 closed the west escape.
      - Medium
@@ -66,7 +66,7 @@ Findings
      - At five slots two multipliers need 50 cycles per line (800 per dwell against 696), five 16-bit amplitudes need 80 bits of a 64-bit AMP word, ten ACC macros make 13 SRAMs, and a fifth row does not fit.
      - Medium
      - ``PEN_SLOTS`` sets the lanes, macros, unmixer multipliers (``ceil(S^2/8)``), the AMP field width (``floor(64/S)``) and the CFG map. Four slots is the build. A change after trial synthesis revises the floorplan first.
-     - Model and trial synthesis at 3, 4 and 5 slots. ``FIGURE unmix_line_cycles`` from ``+test=workload``, and ``+test=frames`` at DWELL 32.
+     - Model and trial synthesis at 3, 4 and 5 slots. ``FIGURE unmix_line_cycles`` from ``+test=workload``, and ``+test=code_align`` at DWELL 32.
    * - R11
      - Over 440 nets crossed slot 0 northward (a 256-bit read bus, the loader, the receiver settings and BIST to eight macros) through 640 Metal2 and Metal4 tracks in the centre gap and east strip, since the macros block Metal1 to Metal4 and Metal5 carries straps.
      - Medium
@@ -81,17 +81,22 @@ Findings
      - Restarting the code at every dwell misaligned it with the pens, which send their codes without a break. Code + + - - with 8-instant chips (period 32), DWELL 32, 8 settling instants, a pen aligned with the reference in bank 0. Bank 1's dwell starts 40 instants later, where the pen is at its second chip (+ - - +) while the reference restarts at + + - -. The chip products are +1, -1, +1, -1, so the correlation is zero on all eight lines of bank 1.
      - High
      - Every dwell starts at a multiple of the common code period P counted from frame instant 0, and P is in the CFG page (interface manual, "Bank sequence" and "Pen code alignment"). In the failing case bank 1's dwell then starts at instant 96, on chip 0 of the pen.
-     - ``+test=frames`` with the failing case (P 32, DWELL 32, SETTLE 8), the correlation checked on all 16 banks of both axes. Model analysis of the same case.
+     - ``+test=code_align`` with the failing case (P 32, DWELL 32, SETTLE 8), the correlation checked on all 16 banks of both axes. Model analysis of the same case.
    * - S2
      - The slot parameters had one copy while the matrix had two pages, so a frame could run new pen frequencies or codes with the old inverse matrix.
      - Medium
      - Each CFG page holds the slot parameters and ``CODE_PERIOD`` together with the matrix, so a swap changes them together (interface manual, "CFG map").
-     - ``+test=frames``: a swap that changes frequencies, codes and matrix, requested in each cycle around a frame start. Every frame's report matches wholly the old set or wholly the new one.
+     - ``+test=frame_start``: the idle page written in two bursts with a VSYNC between them and the swap requested afterwards. Every frame's report matches wholly the old set or wholly the new one.
    * - S3
      - A receiver that outlived a timed-out frame completed the next frame with old data. Two start toggles sent while an AFE clock was stopped cancelled, so the receiver never saw a start that the core had counted.
      - High
      - On timeout each unfinished receiver gets a soft reset pulse, which clears its FIFO. No start is sent to a receiver until its AFE domain reports that it has left reset and it has acknowledged its previous start. The axis stays flagged meanwhile (interface manual, "Errors").
-     - ``+test=afe_faults``: an AFE clock stopped across a timeout and across two frame starts, then restarted. No frame completes with samples from before the timeout, no start is lost, the axis is flagged until its domain is out of reset, and ``irq`` resumes. ``+test=resets``.
+     - ``+test=afe_clock``: an AFE clock stopped across a timeout and across two frame starts, then restarted. No frame completes with samples from before the timeout, no start is lost, the axis is flagged until its domain is out of reset, and ``irq`` resumes. ``+test=resets``.
+   * - S4
+     - ``RX_CFG.DWELL`` and ``UNMIX_CFG.CORR_SHIFT`` lie outside the CFG pages, while the matrix depends on the dwell. A dwell changed while frames run meets the old matrix in the first frame after the change, as in S2. Found while writing the specification.
+     - Low
+     - No hardware change. The host changes both only while ``CTRL.FRAME_EN`` is 0 (interface manual, "CFG map"; integration notes). Moving them into the page would remove the rule.
+     - None. The rule is the host's, and no test writes them with frames running.
 
 Noted, not counted
 ------------------

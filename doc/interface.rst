@@ -113,7 +113,7 @@ Each bank has a period of discarded settling instants followed by a dwell of ``D
 
 * bank 0's period starts at instant 0, and ``n_0`` is the smallest n with n >= ``SETTLE`` and n mod P = 0,
 * bank b+1's period starts at instant ``n_b + DWELL``, when the receiver selects bank b+1, and ``n_(b+1)`` is the smallest n with n >= ``n_b + DWELL + SETTLE`` and n mod P = 0,
-* after bank 15's dwell the receiver tags no more words until the next frame start.
+* after bank 15's dwell the receiver tags no more words until the next frame start, and its controls keep bank 15 and the gain with sync low.
 
 ``SETTLE`` must cover the AFE's own bank switching time. Words of the previous bank that reach the receiver inside a dwell are correlated as if they belonged to the new bank. With ``SETTLE`` 0 and ``DWELL`` a multiple of P the dwells follow each other without a gap. The longest frame lasts 16 x (``SETTLE`` + P - 1 + ``DWELL``) instants plus the sync latency.
 
@@ -198,12 +198,12 @@ Each slot keeps a track of one pen, so the slot is the pen's identity. A pen is 
      - pos = meas, vel = 0, h = 1, misses = 0
      - ``meas``, ACCEPTED and RESTARTED
 
-The prediction is ``pred = sat16(pos + vel)`` on each axis, and ``vel`` is 0 while h = 1. The gate test is ``|meas - pred| <= GATE`` on both axes, computed without overflow.
+The prediction is ``pred = sat16(pos + vel)`` on each axis, and ``vel`` is 0 while h = 1. The gate test is ``|meas - pred| <= GATE`` on both axes, computed without overflow. ``TRACK_s.PRESENT`` is set in every row but the first, the reported miss count is the one after the update, and the position and amplitude registers are written in every row, so an absent pen reports its strongest line. The track state changes only at published frames.
 
 Frame
 -----
 
-A frame starts at a synchronized rising edge of ``vsync`` when ``CTRL.VSYNC_EN`` is 1, or when the frame timer expires. The frame timer counts ``FRAME_PERIOD x 128`` core cycles and restarts at every frame start and at every ``vsync`` rising edge. With ``VSYNC_EN`` 1 it therefore starts a frame only when VSYNC has been missing for a whole period, and then it sets ``STATUS.VSYNC_MISSING``, which the next ``vsync`` edge clears. No frame starts while ``CTRL.FRAME_EN`` is 0.
+A frame starts at a synchronized rising edge of ``vsync`` when ``CTRL.VSYNC_EN`` is 1, or when the frame timer expires. The frame timer counts ``FRAME_PERIOD x 128`` core cycles and restarts at every frame start and at every ``vsync`` rising edge while ``VSYNC_EN`` is 1. A write to ``FRAME_PERIOD`` applies from the next restart. With ``VSYNC_EN`` 1 it therefore starts a frame only when VSYNC has been missing for a whole period, and then it sets ``STATUS.VSYNC_MISSING``, which the next ``vsync`` edge clears. No frame starts while ``CTRL.FRAME_EN`` is 0, and no start is counted then.
 
 A start is taken when no frame is acquiring or unmixing and no BIST is pending or running. Otherwise it is ignored, ``COUNTERS.IGNORED`` counts it and ``IRQ_STATUS.START_IGNORED`` is set. A taken start does the following, in order:
 
@@ -217,7 +217,7 @@ The unmixer works through each bank of each axis as soon as its dwell has passed
 Errors
 ~~~~~~
 
-A frame that has not ended its acquisition ``TIMEOUT x 128`` core cycles after its start is ended. Each axis that has not finished is flagged, and its receiver gets a soft reset pulse, which also clears its FIFO. No start is sent to that receiver until its AFE domain reports that it has left reset, and the axis stays flagged in each frame until then. An axis that dropped a sample pair on a full FIFO is flagged too. A frame with any flag is not published: ``FRAME_ERR`` holds its flags and ``IRQ_STATUS.FRAME_ERROR`` is set.
+A frame that has not ended its acquisition ``TIMEOUT x 128`` core cycles after its start is ended. Each axis that has not finished is flagged, and its receiver gets a soft reset pulse, which also clears its FIFO. No start is sent to that receiver until its AFE domain reports that it has left reset, and the axis stays flagged in each frame until then. An axis that dropped a sample pair on a full FIFO is flagged too. A frame with any flag is not published: ``FRAME_ERR`` holds its flags and ``IRQ_STATUS.FRAME_ERROR`` is set. An axis that was not started is also flagged as timed out when the frame ends by its time limit.
 
 Resets
 ------
@@ -239,7 +239,7 @@ Resets
      - As ``SRST``, for each unfinished axis, for 8 ``clk`` cycles.
      - Fixed.
 
-No port accepts a transfer while the logic behind it is in reset. Each domain leaves reset two rising edges of its clock after ``rst_n`` rises. The SPI target accepts a transaction whose ``spi_cs_n`` falls three or more ``clk`` cycles (22 ns) after ``rst_n`` rises, which is the first access that the port can take. It ignores a transaction that has started earlier, or that is in progress when the core leaves reset, until ``spi_cs_n`` has been high. After a soft reset of a receiver, its axis takes part in the first frame that starts after ``STATUS`` shows the receiver out of reset. A receiver in reset drives ``ctrl`` low.
+No port accepts a transfer while the logic behind it is in reset. Each domain leaves reset two rising edges of its clock after ``rst_n`` rises. The SPI target accepts a transaction whose ``spi_cs_n`` falls three or more ``clk`` cycles (22 ns) after ``rst_n`` rises, one cycle after the core has left reset, which is the first access that the port can take. It ignores a transaction whose ``spi_cs_n`` fell before the core left reset, until ``spi_cs_n`` has been high. One that starts in the cycle between may be taken either way, because ``spi_cs_n`` passes a synchronizer whose flops are still in reset at the edge on which the core leaves it. After a soft reset of a receiver, its axis takes part in the first frame that starts after ``STATUS`` shows the receiver out of reset. A receiver in reset drives ``ctrl`` low.
 
 SPI
 ---
@@ -259,7 +259,7 @@ The SPI target is a mode 0 target oversampled by ``clk``. A transaction starts w
    * - 2 (read only)
      - Dummy byte. MISO is low.
    * - next four
-     - One 32-bit word, most significant byte first. The address then increments, and the next four bytes are the next word.
+     - One 32-bit word, most significant byte first. The address then increments, wrapping from 0xFFF to 0, and the next four bytes are the next word.
 
 A command with bits 6:4 not 0 is ignored to the end of the transaction. A write takes effect when the fourth byte of its word is complete, and a word cut short by ``spi_cs_n`` is dropped. MISO changes after the synchronized rising edge of ``spi_sclk``: each data bit is driven after the rising edge that precedes the edge on which the host samples it, and the first bit after ``spi_cs_n`` falls is 0. A read fetches its first word when the address byte is complete, and each next word during the word before it.
 
@@ -414,6 +414,12 @@ Where requests meet
      - BIST_START sets a request. BIST starts when no frame is acquiring, unmixing, peaking or tracking and the correlator pipeline is empty. Frame starts are ignored while the request is pending and while BIST runs. BIST writes every word of every macro, so the host must rewrite CFG afterwards.
    * - Soft reset and traffic
      - Samples of that axis in the FIFO or not yet written are lost, samples already in the correlator pipeline complete, and a running frame times out with that axis flagged. A start is not sent to the axis while it is in reset.
+   * - IRQ_STATUS event and a write of 1 to clear
+     - In the same cycle the event wins, so the bit stays set.
+   * - COUNTERS event and a write
+     - In the same cycle the write wins, so the counters read 0.
+   * - BIST_START while BIST is pending or running
+     - Ignored.
    * - Frame start and page swap
      - A swap requested before the cycle of a taken frame start applies to that frame. One requested in that cycle or later applies to the next taken start.
 

@@ -507,7 +507,7 @@ The budgets add up to 32,900 cells, against the plan's round figure of 32,000 an
 Floorplan
 ---------
 
-The numbers in this section are the first cut. Each region is resized from its modules' synthesized area at 52%, and the outline is fixed at RTL freeze. The measured figures are to be measured by the floorplan and placement runs.
+The outline is derived from the trial synthesis at 52% utilization, and it is fixed at RTL freeze. The figures below come from the flow run recorded as ``place_scan_input_gate`` in the runs table (the trial synthesis record in runs/).
 
 Utilization is the synthesized standard-cell area, scan flops included, over the core area less the macros with their halos and the keep-out. Note that the sign-off figure ``utilisation_pct`` counts macros as used area, so it reads higher.
 
@@ -517,27 +517,30 @@ Utilization is the synthesized standard-cell area, scan flops included, over the
 
    * - Item
      - Derivation
-     - Area
-   * - Standard cells (estimate)
-     - 32,000 x 18 um2
-     - 0.576 mm2
-   * - Rows at 52%
-     - 0.576 / 0.52
-     - 1.108 mm2
+     - Value
+   * - Standard cells, scan flops included
+     - trial synthesis, ABC buffers left out
+     - 0.783 mm2
    * - Macros (kit LEF)
-     - 8 ACC + 2 AMP + 1 CFG
+     - 8 ACC (702.83 x 136.97 um), 2 AMP (784.48 x 118.78 um), 1 CFG (416.64 x 118.78 um)
      - 1.006 mm2
-   * - Halos of 20 um
-     - full ring round each macro
-     - 0.380 mm2
-   * - Keep-out
-     - 300 x 300 um
-     - 0.090 mm2
+   * - Macros with 20 um halos, and the keep-out
+     - halos clipped at the core edge
+     - 1.454 mm2
    * - Core
-     - sum
-     - 2.584 mm2
+     - square, cells over the free area at 52%
+     - 1,723.68 um, 2.971 mm2
+   * - Free area
+     - core less macros, halos and keep-out
+     - 1.517 mm2
+   * - Utilization
+     - 0.783 / 1.517
+     - 51.6%
+   * - Die
+     - core plus 380 um on each side
+     - 2,486 um square
 
-The core is therefore about 1,600 um square (1,607 um for the sum above). The die adds a 60 um band for the core ring and the 180 um pad cells on each side, 1,600 + 2 x 60 + 2 x 180 = 2,080 um, about 2,100 um with the seal ring. The pad ring alone would need 20 x 80 um + 2 x 180 um = 1,960 um on the east side, so the core sets the die.
+The band of 380 um between core and die edge holds the core ring and pad straps (60 um), the 180 um pad cells, the 70 um bond pads outside them and a 70 um seal-ring offset. The pad ring alone would need 2,240 um on the east side (20 pads of 80 um, two 180 um corners, bond pads and seal ring), so the core sets the die. The first cut of the plan (a 1,600 um core in a 2,100 um die) assumed 32,000 cells of 18 um2 and left out the bond pads and the seal ring.
 
 .. list-table::
    :header-rows: 1
@@ -546,11 +549,11 @@ The core is therefore about 1,600 um square (1,607 um for the sum above). The di
    * - Region
      - Place (core coordinates, origin south-west)
    * - ACC block
-     - Four rows of two macros, one slot per row, its I macro west and its Q macro east. The west column starts at x 40 and the east column at x 843, which leaves a centre gap of 100 um. The east column ends at x 1,546, so on a 1,600 um core it stands 54 um clear of the east side until the outline is fixed.
+     - Four rows of two macros, one slot per row, its I macro west and its Q macro east. The west column starts at x 40 and the east column is flush with the core's east side, which leaves a centre gap of about 280 um on the 1,724 um core, wider than the first cut's 100 um.
    * - ACC rows
      - From the south: slot 3 (MX), slot 2 (R0), slot 1 (MX), slot 0 (R0), so that each pair of rows faces one lane channel with its pins.
    * - Lane channels
-     - About 190 um between the rows of slots 0 and 1 and of slots 2 and 3, each holding four lanes and the two ``ref_gen`` of its slots, each ``ref_gen`` between its I and Q lanes.
+     - About 190 um of rows between the macro rows of slots 0 and 1 and of slots 2 and 3 (regions ``lanes_01`` and ``lanes_23``, 51% each), each holding four lanes and the two ``ref_gen`` of its slots.
    * - Middle band
      - Between slots 1 and 2. X receiver at the west end, FIFOs and merge at the centre.
    * - Centre gap
@@ -569,7 +572,7 @@ The core is therefore about 1,600 um square (1,607 um for the sum above). The di
      - The core's north-east 300 x 300 um. No cells and no wires on any layer. It is reserved for the temperature sensor and process monitor that production test reads.
 
 Lane channel
-   Four lanes and two ``ref_gen`` budget 7,000 cells, about 126,000 um2 (estimate). At 52% they need 242,000 um2. Across the ACC block (about 1,500 um) that is 161 um of rows, plus two 20 um halos, about 200 um. The first cut's 190 um gives about 56% in the channel, and the channel is resized from trial synthesis (design review, finding R2).
+   Four lanes, their memory wrappers and two ``ref_gen`` take 167,400 um2 of cells in the trial synthesis. At 52% they need 322,000 um2, which is 190 um of rows across the 1,724 um core, plus two 20 um halos. The plan's first cut of 110 um between macro rows would have held 113% (design review, finding R2). The middle band (X receiver, FIFOs and merge) and the Y receiver strip are sized the same way.
 
 Every macro keeps a 20 um halo. The macros block Metal1 to Metal4 and Metal5 carries straps, so the nets that cross the ACC rows are held to the read bus, the BIST broadcast and the settings (design review, finding R11). The AFE control flops stay in their receivers and drive the east pads through buffers. The floorplan, pads, pins and macros are placed by Python on OpenDB, finding objects by query. The pad order is given in the integration notes.
 

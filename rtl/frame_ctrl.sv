@@ -521,7 +521,7 @@ module frame_ctrl
       bist_running <= 1'b0;
       bist_go <= 1'b0;
     end else begin
-      bist_go <= bist_pending & ~bist_go & (state == IDLE) & ~post_busy & pipeline_empty;
+      bist_go <= bist_pending & ~bist_go & (state == IDLE) & ~peak_start & ~post_busy & pipeline_empty;
       if (bist_go) begin
         bist_pending <= 1'b0;
         bist_running <= 1'b1;

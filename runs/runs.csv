@@ -11,3 +11,4 @@ stitch_first,2026-12-22,uncommitted,detailed placement,-4.038,-30.763,-0.658,,,,
 place_setup_repair,2026-12-22,uncommitted,detailed placement,-4.035,-32.173,-0.653,,,815922,slow corner; ideal clocks; groups 24.7/26.2/25.2/23.8%; 8 worst are scan input hops; ci-flow and ci-early pass (record: Setup repair in detailed placement)
 place_setup_repair_scan_input_false_path,2026-12-22,uncommitted,detailed placement,-0.764,-3.905,-0.653,,,,scratch SDC with a false path from the scan inputs to SCD; -0.003 ns before legalization; the early run fails that false path in constrained (record: Setup repair in detailed placement)
 place_second_repair,2026-12-22,uncommitted,detailed placement,-0.699,-3.074,-0.653,,,,second repair_timing and legalization on the scratch SDC run; not kept (record: Setup repair in detailed placement)
+place_scan_input_gate,2026-12-22,32e481c,detailed placement,-0.032,-0.059,-0.649,,,815019,slow corner; ideal clocks; scan inputs gated by test_mode in the RTL; RTL paths restructured; ci-flow; floorplan check 9 of 9 and ci-early pass (record: Trial synthesis and sizing of the full core)

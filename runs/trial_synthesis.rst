@@ -1,11 +1,11 @@
-Trial synthesis and first placement of the full core
-====================================================
+Trial synthesis and sizing of the full core
+============================================
 
-``make place`` took the RTL of ``design.json`` through synthesis, floorplan, pads, memories, keep-out and
-regions, scan replacement, power grid, global and detailed placement, with ``sdc/wapiti_func.sdc`` and
-the slow corner (slow_1p08V_125C Liberty for cells, memories and pads, 5% derate early and late, 0.22 ns
-setup uncertainty). Cells and area are by module before flattening, each flop counted once as mapped and
-once as its scan twin. Buffers that ABC inserted are counted apart and removed at the floorplan stage.
+``make place`` at commit 32e481c took the RTL of ``design.json`` through synthesis (``flow/synth.tcl``,
+Yosys with ``read_slang`` and ABC on the slow Liberty), floorplan, pads, memories, keep-out and regions,
+scan replacement, power grid, global placement, chain stitching and detailed placement with setup repair.
+Cells and area are by module before flattening. Each flop is counted once as mapped and once as its scan
+twin in the area columns. Buffers that ABC inserted are counted apart and removed at the floorplan stage.
 
 .. list-table::
    :header-rows: 1
@@ -19,136 +19,136 @@ once as its scan twin. Buffers that ABC inserted are counted apart and removed a
      - ABC buffers
    * - corr_lane
      - 8
-     - 10,696
-     - 1,424
-     - 161,234
-     - 181,903
+     - 10696
+     - 1424
+     - 161234
+     - 181903
      - 336
-   * - unmix
-     - 1
-     - 6,025
-     - 941
-     - 92,942
-     - 106,600
-     - 347
    * - ref_gen
      - 4
-     - 5,757
-     - 616
-     - 74,454
-     - 83,395
-     - 272
+     - 7565
+     - 1020
+     - 107058
+     - 121863
+     - 565
+   * - unmix
+     - 1
+     - 6076
+     - 1014
+     - 96330
+     - 111048
+     - 396
    * - regs
      - 1
-     - 2,243
+     - 2247
      - 961
-     - 58,096
-     - 72,045
+     - 58082
+     - 72031
      - 66
    * - track
      - 1
-     - 2,961
-     - 627
-     - 50,475
-     - 59,576
-     - 236
+     - 2893
+     - 669
+     - 51774
+     - 61485
+     - 225
    * - peak_find
      - 1
-     - 2,354
-     - 493
-     - 39,650
-     - 46,806
-     - 161
+     - 2329
+     - 565
+     - 43133
+     - 51334
+     - 145
    * - sample_fifo
      - 2
-     - 1,600
+     - 1600
      - 556
-     - 36,366
-     - 44,437
+     - 36366
+     - 44437
      - 98
    * - frame_ctrl
      - 1
-     - 775
+     - 804
      - 372
-     - 21,716
-     - 27,116
-     - 11
+     - 21911
+     - 27310
+     - 14
    * - bist_collar
      - 11
-     - 1,080
+     - 1080
      - 198
-     - 16,901
-     - 19,775
+     - 16901
+     - 19775
      - 0
+   * - wapiti_core
+     - 1
+     - 840
+     - 189
+     - 16355
+     - 19098
+     - 47
    * - afe_rx
      - 2
-     - 816
+     - 820
      - 214
-     - 15,582
-     - 18,688
-     - 10
+     - 15509
+     - 18616
+     - 14
    * - acc_ram
      - 8
      - 336
      - 256
-     - 13,267
-     - 16,983
+     - 13267
+     - 16983
      - 0
-   * - wapiti_core
-     - 1
-     - 827
-     - 119
-     - 11,716
-     - 13,443
-     - 50
    * - amp_ram
      - 2
      - 172
      - 130
-     - 6,862
-     - 8,749
+     - 6862
+     - 8749
      - 2
    * - spi_target
      - 1
-     - 336
+     - 335
      - 92
-     - 6,479
-     - 7,815
-     - 11
+     - 6454
+     - 7789
+     - 10
    * - sample_merge
      - 1
      - 357
      - 57
-     - 5,296
-     - 6,123
+     - 5296
+     - 6123
      - 22
    * - mbist
      - 1
      - 214
      - 49
-     - 3,824
-     - 4,536
+     - 3824
+     - 4536
      - 2
    * - clock_gate
-     - 102
-     - 102
+     - 104
+     - 104
      - 0
-     - 3,146
-     - 3,146
+     - 3208
+     - 3208
      - 0
    * - sync_bit
      - 26
      - 52
      - 52
-     - 2,547
-     - 3,302
+     - 2547
+     - 3302
      - 0
    * - cfg_ram
      - 1
      - 82
      - 33
-     - 2,028
-     - 2,508
+     - 2028
+     - 2508
      - 2
    * - scan_stagger
      - 1
@@ -171,66 +171,97 @@ once as its scan twin. Buffers that ABC inserted are counted apart and removed a
      - 109
      - 109
      - 0
+   * - wapiti_chip
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
    * - total
      -
-     - 36,850
-     - 7,196
-     - 623,815
-     - 728,266
-     - 1,626
+     - 38,667
+     - 7,857
+     - 669,372
+     - 783,418
+     - 1,944
 
-The flat netlist keeps 7,195 flops: one more was removed as unused when the hierarchy was flattened.
-Repeated synthesis of the same RTL gave 1,626 and 1,634 ABC buffers, so the last digits of these
-counts move between runs. At four pen slots the core has 36,850 cells against the 32,000 planned, and
-the floorplan derivation sizes the core from 728,266 um2.
+The flat netlist has 40,687 cell instances: 38,624 logic cells, 1,952 buffers, 26 tie cells, 74 pads
+and 11 macros (count over ``build/flow/synth.v``, buffers and ties aside as sign-off counts them).
 
-Stage times at 4 threads on this machine (AMD EPYC, 15 cores shared), one clean run:
+Pen slots
+---------
+
+The plan sets ``PEN_SLOTS`` within 3 to 5 to come nearest 32,000 cells. Four slots measure 38,624
+logic cells. Five slots do not fit (plan review, finding R10). Three slots were not synthesized, because
+``peak_find``, ``track``, ``mbist`` and the register map are written for four slots. Scaling the
+measured modules gives an estimate for three slots:
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - seconds
-   * - synthesis, with area by module
-     - 27
-   * - floorplan
-     - 3
-   * - pads
-     - 1
-   * - memories
-     - 2
-   * - keep-out and regions
-     - 1
-   * - scan replacement
-     - 2
-   * - power grid
-     - 6
-   * - global placement
-     - 42
-   * - repair and detailed placement
-     - 26
+   * - module
+     - four slots (measured)
+     - three slots (estimate)
+     - scaling
+   * - corr_lane
+     - 10,696
+     - 8,022
+     - six lanes of eight
+   * - ref_gen
+     - 7,565
+     - 5,674
+     - three of four
+   * - unmix
+     - 6,076
+     - about 5,200
+     - six of eight operand words, nine of sixteen coefficients, the same two multipliers
+   * - track
+     - 2,893
+     - 2,170
+     - three of four slots
+   * - peak_find
+     - 2,329
+     - about 1,860
+     - three of four pens, one divider
+   * - regs, bist_collar, acc_ram, clock gates
+     - 3,767
+     - about 3,470
+     - report registers, two collars and two wrappers fewer
+   * - other modules
+     - 5,341
+     - 5,341
+     - unchanged
+   * - total
+     - 38,667
+     - about 31,700
+     - sum
+
+By this estimate three slots come nearer 32,000 than four. The chip stays at four slots for now: the
+requirements fix 11 SRAMs, and three slots would give 9 and a new floorplan (plan review, finding R10).
+The choice is open until the slot count is decided, and no other size has been laid out.
 
 Timing at the slow corner after detailed placement, with ideal clocks and placement parasitics:
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
+   * - point in the stage
      - WNS (ns)
      - TNS (ns)
      - worst hold (ns)
-   * - global placement, before repair
-     - -235.025
-     - -1,508,272.8
-     - -0.713
-   * - detailed placement, after repair_design
-     - -5.359
-     - -1,451.7
-     - -0.636
+   * - after ``repair_design``
+     - -1.661
+     - -64.609
+     - -0.656
+   * - after ``repair_timing``
+     - 0.102 (slack)
+     - 0
+     - -0.656
+   * - after legalization
+     - -0.032
+     - -0.059
+     - -0.649
 
-Before repair, the core reset's bypass multiplexer drives 43 pF unbuffered, which gives the recovery
-paths of -350 ns. After repair the worst setup paths are in ``track`` (``vel_x``, ``vel_y``: 22.7 ns of
-logic before repair against 7.35 ns) and the AFE running-flag synchronizers, whose 7.35 ns bound misses
-by 5 to 6 ns. Hold is reported without a clock tree and means little yet.
-
-Not run: clock tree, timing repair, global routing (so no overflow or DRC figures), and the fast corner.
+Hold is reported without a clock tree and means little yet. Not run: clock tree, global routing, the
+fast corner.

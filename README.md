@@ -1,0 +1,61 @@
+# Wapiti-PDC
+
+Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built in IHP SG13G2. Two receivers take the 12-bit DDR samples of an X and a Y analog front end (AFE), an eight-lane correlator on eight two-port SRAMs correlates every sample with the references of four pen slots, an unmixer separates simultaneous pens with the host's inverse Gram matrix, and peak and track units report each pen's position to 1/256 of a loop pitch over SPI. The chip has memory BIST on its 11 SRAMs and full scan with staggered shift clocks, in a 74-pad ring. It is implemented flat as one level, `wapiti` (top module `wapiti_chip`).
+
+![Placed layout](runs/placed_layout.png)
+
+## Targets and results
+
+Figures come from commit FIGCOMMIT and the runs named in the last column, which are recorded in `runs/` (the runs table `runs/runs.csv` and one record for each run that decided something). Nothing here is signed off: the design has been placed, but not yet given a clock tree, routed or run through a whole `signoff run`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns setup uncertainty | 7.35 ns (136 MHz), WNS >= 0 | placed: WNS -0.032 ns, TNS -0.059 ns (ideal clocks, placement parasitics) | `place_scan_input_gate` |
+| size | about 32,000 cells, 3 to 5 pen slots | 38,624 logic cells at 4 pen slots; about 31,700 estimated at 3 | trial synthesis (`runs/trial_synthesis.rst`) |
+| memories | 11 SRAMs | 11 (8 ACC, 2 AMP, 1 CFG) | trial synthesis |
+| starting utilization | 52% | 51.6% (0.783 mm2 of cells in 1.517 mm2) | `place_scan_input_gate`, `make check-floorplan` |
+| pads | 74: N 18, E 20, S 19, W 17 | 74, each signal pad on its side | `make check-floorplan` |
+| keep-out | 300 x 300 um at the core's north-east | no cells and no wires inside | `make check-floorplan` |
+| scan groups | each chain in one group, no group over 30% of scan flops | 24.7, 26.2, 25.2, 23.8% of 7,856 flops (`runs/stagger_group_map.csv`) | `make check-floorplan` |
+| throughput (locked goals) | busy at least 72%, 0 dropped samples, at most 32 cycles per unmixed line | BENCHFIG | `+test=workload` |
+| constraints | every endpoint constrained, every exception with a reason | `signoff run --early` passes lock, constrained, sdc and exceptions | `make ci-early` |
+| hold (fast and slow), IR in both modes, hold buffers under 8%, DRC, LVS, shift and BIST on the final netlist | as the requirements give | not run yet | |
+
+
+## State
+
+STATEBENCH
+
+Open: the clock trees, routing, the GDS, the whole sign-off run, hold, IR drop in functional and shift modes, the staggered shift simulation and BIST on the final netlist, and coverage, none of which has been run yet. The pen-slot count is open too: four slots measure 38,624 cells, and three would come nearer the planned 32,000 by estimate, but would give 9 SRAMs instead of the required 11 (`runs/trial_synthesis.rst`).
+
+The figures above come from commit FIGCOMMIT.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `wapiti_chip` is the pad ring, `wapiti_core` the core |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-true reference model, the host's matrix calculation, the analyses and the vector generator |
+| `tests/cases/` | case definitions, generated vectors and the bad inputs that the project's own checks must reject |
+| `sdc/` | constraints for the modes `func`, `shift` and `capture` |
+| `flow/` | the OpenROAD Tcl stages and the Python scripts on OpenDB (pads, macros, regions, scan chains) |
+| `scripts/` | the project's own checks (floorplan and scan targets) and the layout picture |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `doc/` | specification, interface manual, integration notes, constraints, reference model, test plan and the plan review table |
+| `runs/` | the runs table and a record of each run that decided something |
+
+## Tools
+
+The project needs the `signoff` command (version 1.6), which is the project's sign-off: only its verdict SIGNOFF PASS signs the design off. It also needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-test and vector check, `signoff run --only lock,design,bench`, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check with its bad inputs |
+| `make place` | synthesis, floorplan, pads, macros, regions, scan replacement, power grid, global placement, chain stitching and detailed placement, in `build/flow/` |
+| `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
+| `make bench` | runs the testbench through `signoff run --only design,bench` |
+
+`build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
