@@ -151,7 +151,7 @@ model-check:
 	$(PYTHON) model/gen_vectors.py --check
 
 # the testbench on the RTL, through sign-off's design and bench checks
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run signoff/wapiti.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/bench
 

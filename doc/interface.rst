@@ -239,7 +239,7 @@ Resets
      - As ``SRST``, for each unfinished axis, for 8 ``clk`` cycles.
      - Fixed.
 
-No port accepts a transfer while the logic behind it is in reset. Each domain leaves reset two rising edges of its clock after ``rst_n`` rises. The SPI target accepts a transaction whose ``spi_cs_n`` falls three or more ``clk`` cycles (22 ns) after ``rst_n`` rises, one cycle after the core has left reset, which is the first access that the port can take. It ignores a transaction whose ``spi_cs_n`` fell before the core left reset, until ``spi_cs_n`` has been high. One that starts in the cycle between may be taken either way, because ``spi_cs_n`` passes a synchronizer whose flops are still in reset at the edge on which the core leaves it. After a soft reset of a receiver, its axis takes part in the first frame that starts after ``STATUS`` shows the receiver out of reset. A receiver in reset drives ``ctrl`` low.
+No port accepts a transfer while the logic behind it is in reset. Each domain leaves reset two rising edges of its clock after ``rst_n`` rises. The SPI target accepts a transaction whose ``spi_cs_n`` falls after the third rising ``clk`` edge that follows the rise of ``rst_n`` (22 ns always suffices), one cycle after the core has left reset, which is the first access that the port can take. It ignores a transaction whose ``spi_cs_n`` fell before the core left reset, until ``spi_cs_n`` has been high. One that starts in the cycle between may be taken either way, because ``spi_cs_n`` passes a synchronizer whose flops are still in reset at the edge on which the core leaves it. After a soft reset of a receiver, its axis takes part in the first frame that starts after ``STATUS`` shows the receiver out of reset. A receiver in reset drives ``ctrl`` low.
 
 SPI
 ---
@@ -431,4 +431,4 @@ Writing BIST_START runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1
 Test mode
 ---------
 
-With ``test_mode`` high every macro is disabled (``MEN``, ``BIST_MEN`` and ``BIST_EN`` low), the reset synchronizers pass ``rst_n`` straight, and the AFE domains are clocked from the core clock. ``scan_en`` high selects shift. The eight scan chains run from ``afex_data[3:0]`` and ``afey_data[3:0]`` to ``afex_ctrl[3:0]`` and ``afey_ctrl[3:0]``.
+With ``test_mode`` high every macro is disabled (``MEN``, ``BIST_MEN`` and ``BIST_EN`` low), the reset synchronizers pass ``rst_n`` straight, and the AFE domains are clocked from the core clock. With ``scan_en`` low (capture) every flop runs its functional logic on the one core clock, so the SPI target, the frame control and the receivers work as in functional mode, apart from the macros, and ``afex_ctrl[6:4]`` and ``afey_ctrl[6:4]`` keep their functions. ``scan_en`` high selects shift. The eight scan chains run from ``afex_data[3:0]`` and ``afey_data[3:0]`` to ``afex_ctrl[3:0]`` and ``afey_ctrl[3:0]``.

@@ -86,7 +86,7 @@ Runs
    * - ``+test=cases``
      - Command streams ``basic`` and ``bist_then_frame``, each after its own reset.
    * - ``+test=resets``
-     - Reset values of every register and of three unlisted addresses. The chip select of the first transaction after ``rst_n`` stepped to 0.5 ns after each of the first six ``clk`` edges after ``rst_n`` rises: an ``ID`` read after edge 1 returns 0 and the next transaction is taken, one after edge 2 returns 0 or the ID, and one after edges 3 to 6 returns the ID. A write after edge 1 is dropped and one after edge 3 takes effect. A two-word write whose chip select falls 20 ns before ``rst_n`` rises, with every SCLK edge after the release, is dropped entirely, and the next write is taken. A write and a read in progress while ``rst_n`` ends are ignored. ``rst_n`` in mid-frame, with the AFE controls low during reset and idle after it, reset values again, CFG contents kept. Then ``rst_n`` again, and a first transaction after edge 3 that writes ``CTRL`` and ``IRQ_MASK`` in one burst, followed at once by a VSYNC: both receivers take that first start, and the frame publishes exact reports with every other setting at its reset value. A clean frame with the directed settings follows. ``SRST_X`` and ``SRST_Y`` alone in mid-frame: that receiver's controls low, the other's running, ``STATUS`` bits, the frame timed out with only that axis flagged, ``COUNTERS`` timed-out field, and a frame started as soon as the receiver has left reset.
+     - Reset values of every register and of three unlisted addresses. The chip select of the first transaction after ``rst_n`` stepped to 0.5 ns after each of the first six ``clk`` edges after ``rst_n`` rises: an ``ID`` read after edge 1 returns 0 and the next transaction is taken, one after edge 2 returns 0 or the ID, and one after edges 3 to 6 returns the ID. A write after edge 1 is dropped and one after edge 3 takes effect. A two-word write whose chip select falls 20 ns before ``rst_n`` rises, with every SCLK edge after the release, is dropped entirely, and the next write is taken. Test mode in capture (``test_mode`` high, ``scan_en`` low), entered during reset: an ``ID`` read whose chip select falls after edge 1 is taken, because the reset synchronizers pass ``rst_n``, and after a VSYNC both receivers, now on the core clock, raise sync with the written gain on ``ctrl[6:4]``, whose bits are no scan outputs. The AFE models' checks are off in test mode, and ``rst_n`` ends it. A write and a read in progress while ``rst_n`` ends are ignored. ``rst_n`` in mid-frame, with the AFE controls low during reset and idle after it, reset values again, CFG contents kept. Then ``rst_n`` again, and a first transaction after edge 3 that writes ``CTRL`` and ``IRQ_MASK`` in one burst, followed at once by a VSYNC: both receivers take that first start, and the frame publishes exact reports with every other setting at its reset value. A clean frame with the directed settings follows. ``SRST_X`` and ``SRST_Y`` alone in mid-frame: that receiver's controls low, the other's running, ``STATUS`` bits, the frame timed out with only that axis flagged, ``COUNTERS`` timed-out field, and a frame started as soon as the receiver has left reset.
    * - ``+test=reset_sweep +seed=1``
      - From a random start state (random register writes and a frame cut short): both soft resets together, with the VSYNC stepped over 24 ``clk`` cycles around their release. Each axis either gets a sync or is flagged not started in ``FRAME_ERR``, never both or neither. Then ``rst_n`` asserted in each of the 48 ``clk`` cycles after VSYNC, across the start toggle, the settings capture and the acknowledge, with the controls low in reset and no sync after it. Then ``rst_n`` asserted in every second cycle of 24 after the X AFE launched the last word of bank 15, across the completion toggle, with no interrupt and no sync after it. Then soft resets held while ``rst_n`` pulses, and a clean frame.
    * - ``+test=bist``
@@ -98,9 +98,9 @@ Runs
    * - ``+test=afe_clock``
      - R5: ``afex_clk`` starts only after configuration (X flagged not started). The first start after ``STATUS`` shows the X receiver out of reset takes X and publishes exact reports. ``afex_clk`` stopped in mid-dwell for longer than ``TIMEOUT``: X timed out, its controls low with the clock stopped, X flagged not started while it stays stopped, then resumed with the X pen moved. A start at the moment of resumption either publishes exact reports or flags X not started, and the next frame has the new X positions. Soft resets with each receiver after an odd and after an even number of frames since its last reset (X after one and after two, Y after six and after one), with no sync before the next VSYNC and a clean frame after each.
    * - ``+test=frame_start``
-     - VSYNC with ``FRAME_EN`` low. An early VSYNC (ignored, ``COUNTERS``, ``START_IGNORED``, the running frame unchanged). The idle page written in two bursts with a VSYNC between them and the swap requested afterwards: the frame uses the old page entirely and the next frame the new one, with ``STATUS`` and ``COMMAND`` showing the pending swap and the active page. A frame started by the frame timer 160 x 128 cycles after a VSYNC start, with VSYNC then missing (``VSYNC_MISSING`` set, then cleared by the next VSYNC, which comes before the timer expires again). A timer-driven frame with ``VSYNC_EN`` 0, ``FRAME_PERIOD x 128`` cycles after a VSYNC start within 200 ns. ``FRAME_PERIOD`` is always written before the start that restarts the timer, because the interface manual leaves open whether a write applies to a running count.
+     - VSYNC with ``FRAME_EN`` low. An early VSYNC (ignored, ``COUNTERS``, ``START_IGNORED``, the running frame unchanged). The idle page written in two bursts with a VSYNC between them and the swap requested afterwards: the frame uses the old page entirely and the next frame the new one, with ``STATUS`` and ``COMMAND`` showing the pending swap and the active page. A frame started by the frame timer 160 x 128 cycles after a VSYNC start, with VSYNC then missing (``VSYNC_MISSING`` set, then cleared by the next VSYNC, which comes before the timer expires again). A timer-driven frame with ``VSYNC_EN`` 0, ``FRAME_PERIOD x 128`` cycles after a VSYNC start within 200 ns. ``FRAME_PERIOD`` is always written before the start that restarts the timer, because the interface manual leaves open whether a write applies to a running count. ``FRAME_PERIOD`` 0 with frames idle: the timer starts a frame within 5 us of ``FRAME_EN`` rising, as it does for a period of 1 (128 cycles).
    * - ``+test=fifo_full +slow_clk_ns=16``
-     - One frame at full rate, then one with ``clk`` slowed to 16 ns after its start, which is slower than the samples arrive: both overflow flags, both overflow counters, no publication. ``clk`` returns to 7.35 ns, and the next frame is exact with no overflow. The run's own plusarg sets the slow period, because ``+period_ns`` is appended to every run.
+     - One frame at full rate, then one with ``clk`` slowed to 16 ns after its start, which is slower than the samples arrive: both overflow flags, both overflow counters, no publication. ``clk`` returns to 7.35 ns, and the next frame is exact with no overflow. A third frame has ``clk`` slowed for 0.4 us in every 4 to 5 us, so that samples queue in the FIFOs and drain again. Because the interface manual does not give the FIFO depth, that frame must either publish exact reports or be flagged for overflow alone. With the 8-pair FIFOs it publishes. The run's own plusarg sets the slow period, because ``+period_ns`` is appended to every run.
 
 Figures
 -------
@@ -122,7 +122,92 @@ The workload run prints the following after its last frame. Each comes from regi
    * - ``cycles``
      - ``clk`` cycles simulated in the run (every run prints it).
 
+Results
+-------
+
+The bench was last run through sign-off with the groups ``lock``, ``design``, ``bench`` and ``mutants``, which all passed. Coverage and the gate-level runs were not part of that run. The times below are Verilator's wall times of each run, 21.6 s together against the 40 s allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - Run
+     - Result
+     - Time (s)
+     - ``clk`` cycles
+   * - ``test=workload``
+     - pass
+     - 1.5
+     - 158,684
+   * - ``test=r1_ghost``
+     - pass
+     - 0.5
+     - 58,567
+   * - ``test=code_align``
+     - pass
+     - 0.6
+     - 57,990
+   * - ``test=cases``
+     - pass
+     - 2.4
+     - 173,413
+   * - ``test=resets``
+     - pass
+     - 2.3
+     - 225,220
+   * - ``test=reset_sweep,seed=1``
+     - pass
+     - 5.1
+     - 345,698
+   * - ``test=bist``
+     - pass
+     - 1.2
+     - 126,074
+   * - ``test=spi``
+     - pass
+     - 1.8
+     - 170,256
+   * - ``test=rx_cfg``
+     - pass
+     - 1.1
+     - 121,051
+   * - ``test=afe_clock``
+     - pass
+     - 1.9
+     - 199,353
+   * - ``test=frame_start``
+     - pass
+     - 2.1
+     - 199,521
+   * - ``test=fifo_full,slow_clk_ns=16``
+     - pass
+     - 1.1
+     - 96,669
+
+The workload run gives ``busy_pct`` 73.50, ``dropped_samples`` 0 and ``unmix_line_cycles`` 32.
+
+The mutant check caught 27 of the 30 mutants drawn over all modules (85% required) and 17 of the 20 drawn in control logic (70% required), with one more control mutant proved equivalent. It took 210 s on eight threads. The survivors and the reasons why the pins cannot show them are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - ``acc_ram``: port A enabled during BIST writes
+     - The extra reads load no word that the collar compares.
+   * - ``scan_stagger``: a delay tap of group 3 stuck at 0
+     - It acts only in shift, which the bench does not run.
+   * - ``wapiti_core``: ``bus_channel_2`` without reset
+     - The flop is reloaded in every cycle, and its value is used only with a read token, which never comes just after reset.
+   * - ``mbist``: ``done`` without reset
+     - It is reloaded in every cycle from a signal that is 0 in reset, and ``clk`` runs through every reset.
+   * - ``mbist``: ``bist_done`` cleared at any BIST start, not only from idle
+     - A BIST start never reaches the sequencer while it runs.
+   * - ``acc_ram``: ``test_mode`` ignored on one accumulator's access enable
+     - The macros' enables cannot be seen at the pins in test mode.
+
 Not covered
 -----------
 
-The bench runs only in functional mode, so ``test_mode`` and ``scan_en`` stay low, and scan is left to the shift simulation. ``bist_fail`` is never seen high because no macro can be made to fail from the pins. The macro datasheet's rule on ``MEN`` around ``BIST_EN`` cannot be observed at the pins. The reset sweeps step ``rst_n`` through every cycle of the start handshake but only every second cycle of the completion handshake, and they step the soft resets against the start alone. Nothing checks that a port ignores a transfer while the logic behind it is in reset other than through the frames and reads that follow.
+Apart from the capture-mode check in ``resets``, the bench runs in functional mode with ``scan_en`` low, and shift is left to the shift simulation. ``bist_fail`` is never seen high because no macro can be made to fail from the pins. The macro datasheet's rule on ``MEN`` around ``BIST_EN`` cannot be observed at the pins. The reset sweeps step ``rst_n`` through every cycle of the start handshake but only every second cycle of the completion handshake, and they step the soft resets against the start alone. Nothing checks that a port ignores a transfer while the logic behind it is in reset other than through the frames and reads that follow.

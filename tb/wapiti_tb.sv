@@ -779,6 +779,48 @@ module wapiti_tb;
     host_write(THRESH, 32'h0888);
     check_register(THRESH, 32'h0888, 32'hFFFF_FFFF, "write after one ignored at reset release");
 
+    // test mode, capture: the reset synchronizers pass rst_n straight, so a transaction whose chip
+    // select falls after clk edge 1 is taken, and the AFE domains run on the core clock
+    u_afe_x.checks_on = 0;
+    u_afe_y.checks_on = 0;
+    fork
+      chip_reset(0);
+      begin
+        #(50.0);
+        test_mode = 1;
+      end
+    join
+    @(posedge clk);
+    #(0.5);
+    host_read(ID, data);
+    check_value("ID read in test mode starting after clk edge 1", data, CHIP_ID);
+    write_words[0] = 32'h0000_0404;
+    host_write_burst(RX_CFG, 1);
+    host_write(CTRL, RUN);
+    fork
+      pulse_vsync();
+      begin
+        bit sync_x;
+        bit sync_y;
+
+        sync_x = 0;
+        sync_y = 0;
+        repeat (200) begin
+          @(negedge clk);
+          if (afex_ctrl[4] === 1'b1 && afex_ctrl[6:5] === 2'd1) sync_x = 1;
+          if (afey_ctrl[4] === 1'b1 && afey_ctrl[6:5] === 2'd1) sync_y = 1;
+        end
+        if (!sync_x || !sync_y) report_error($sformatf("test mode: sync with gain 1 at X %b, at Y %b", sync_x, sync_y));
+      end
+    join
+    rst_n = 0;
+    #(50.0);
+    test_mode = 0;
+    #(50.0);
+    chip_reset(1);
+    u_afe_x.checks_on = 1;
+    u_afe_y.checks_on = 1;
+
     // a write in progress when reset ends is ignored
     host_write(THRESH, 32'h1234);
     write_words[0] = 32'h0777;
@@ -1474,6 +1516,26 @@ module wapiti_tb;
       end
     end
     check_register(FRAME_COUNT, frame_count + u_afe_x.sync_count - first_sync, 32'hFFFF_FFFF, "timer-driven frames");
+
+    // FRAME_PERIOD 0 is taken as 1, so the timer starts a frame 128 cycles after FRAME_EN rises
+    poll_status(0, 0, 40, "frames idle before FRAME_PERIOD 0");
+    host_write(FRAME_PERIOD, 0);
+    arm_monitors();
+    u_afe_x.any_sync = 1;
+    u_afe_y.any_sync = 1;
+    first_sync = u_afe_x.sync_count;
+    host_write(CTRL, 32'(FRAME_EN));
+    begin
+      realtime enabled;
+
+      enabled = $realtime;
+      while (u_afe_x.sync_count == first_sync && $realtime < enabled + 5000.0) #(20.0);
+      if (u_afe_x.sync_count == first_sync) report_error("FRAME_PERIOD 0: no frame within 5 us of FRAME_EN");
+      $display("FRAME_PERIOD 0: sync %0.1f ns after the CTRL write", u_afe_x.last_sync_time - enabled);
+    end
+    host_write(CTRL, 0);
+    u_afe_x.any_sync = 0;
+    u_afe_y.any_sync = 0;
   endtask
 
   // full FIFO, with clk slowed for one frame
@@ -1511,6 +1573,30 @@ module wapiti_tb;
     poll_status(5, 0, 10, "Y receiver after the slow frame");
     run_frame("back at full rate");
     check_register(COUNTERS, 0, 32'hFFFF_FFFF, "no overflow at full rate");
+
+    // clk slowed for 0.4 us in every 5 us, so that samples queue in the FIFOs and drain again;
+    // the FIFO depth is not specified, so the frame is either exact or flagged for overflow
+    arm_monitors();
+    note_start();
+    pulse_vsync();
+    for (int k = 0; k < 16; k++) begin
+      #(4000.0 + $urandom_range(0, 1000));
+      clk_half = slow_clk_ns / 2.0;
+      #(400.0);
+      clk_half = period_ns / 2.0;
+    end
+    wait_irq(longint'(timeout_reg) * 128 + 30000, "frame with short slow periods", seen);
+    wait_cycles(20);
+    host_read(IRQ_STATUS, status);
+    host_write(IRQ_STATUS, 32'hF);
+    if (status[1:0] == 2'b01) begin
+      check_published("frame with short slow periods");
+    end else begin
+      host_read(FRAME_ERR, data);
+      check_value("short slow periods IRQ_STATUS", status, 32'h2, 32'h3);
+      check_value("short slow periods FRAME_ERR", data, 32'h0, 32'hFFFF_FFF3);
+      $display("short slow periods: FIFO overflow, FRAME_ERR %h", data);
+    end
   endtask
 
   // run selection
