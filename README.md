@@ -6,7 +6,7 @@ Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built i
 
 ## Targets and results
 
-Figures come from commit FIGCOMMIT and the runs named in the last column, which are recorded in `runs/` (the runs table `runs/runs.csv` and one record for each run that decided something). Nothing here is signed off: the design has been placed, but not yet given a clock tree, routed or run through a whole `signoff run`.
+Placement figures come from commit 32e481c, testbench and mutant figures from commit 585a49e, and each from the run named in the last column, which are recorded in `runs/` (the runs table `runs/runs.csv` and one record for each run that decided something). Nothing here is signed off: the design has been placed, but not yet given a clock tree, routed or run through a whole `signoff run`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -17,18 +17,18 @@ Figures come from commit FIGCOMMIT and the runs named in the last column, which 
 | pads | 74: N 18, E 20, S 19, W 17 | 74, each signal pad on its side | `make check-floorplan` |
 | keep-out | 300 x 300 um at the core's north-east | no cells and no wires inside | `make check-floorplan` |
 | scan groups | each chain in one group, no group over 30% of scan flops | 24.7, 26.2, 25.2, 23.8% of 7,856 flops (`runs/stagger_group_map.csv`) | `make check-floorplan` |
-| throughput (locked goals) | busy at least 72%, 0 dropped samples, at most 32 cycles per unmixed line | BENCHFIG | `+test=workload` |
+| throughput (locked goals) | busy at least 72%, 0 dropped samples, at most 32 cycles per unmixed line | busy 73.50%, 0 dropped samples, 32 cycles per line | `+test=workload` |
 | constraints | every endpoint constrained, every exception with a reason | `signoff run --early` passes lock, constrained, sdc and exceptions | `make ci-early` |
 | hold (fast and slow), IR in both modes, hold buffers under 8%, DRC, LVS, shift and BIST on the final netlist | as the requirements give | not run yet | |
 
 
 ## State
 
-STATEBENCH
+Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model and its analyses (`doc/model.rst`), the RTL of every unit at full size (four pen slots, 11 SRAMs), the constraints for `func`, `shift` and `capture`, and the flow through detailed placement with the scan chains stitched. `signoff run --only lock,design,bench,mutants` passes: all twelve testbench runs pass in 21.6 s of simulation, and the benches catch 27 of 30 mutants over all modules and 17 of 20 in control logic (`doc/test_plan.rst`). The flow through placement and its checks, and `signoff run --early` on the placed database, pass in CI.
 
 Open: the clock trees, routing, the GDS, the whole sign-off run, hold, IR drop in functional and shift modes, the staggered shift simulation and BIST on the final netlist, and coverage, none of which has been run yet. The pen-slot count is open too: four slots measure 38,624 cells, and three would come nearer the planned 32,000 by estimate, but would give 9 SRAMs instead of the required 11 (`runs/trial_synthesis.rst`).
 
-The figures above come from commit FIGCOMMIT.
+The placement figures above come from commit 32e481c and the testbench and mutant figures from commit 585a49e.
 
 ## Layout of the repository
 
@@ -53,9 +53,9 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and vector check, `signoff run --only lock,design,bench`, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check with its bad inputs |
+| `make ci` | the test command: model self-test and vector check, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, the floorplan and scan check with its bad inputs, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, pads, macros, regions, scan replacement, power grid, global placement, chain stitching and detailed placement, in `build/flow/` |
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
-| `make bench` | runs the testbench through `signoff run --only design,bench` |
+| `make bench` | runs the testbench and the mutants through `signoff run --only lock,design,bench,mutants` |
 
 `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
