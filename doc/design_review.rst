@@ -1,7 +1,7 @@
 Wapiti-PDC design review
 ========================
 
-The plan was reviewed before design work in three independent passes, each given only the requirements and the plan and each looking for one kind of failure: ordinary operation, limits with errors and mode changes, and budgets. Every finding was shown with a concrete failing case. Findings R1 to R12 come from that review. The second review of the plan then worked further cases through the fixed plan and found S1 to S3. The fixes are part of the specification and the interface manual.
+The plan review took the plan apart in three passes before design work, each looking for one kind of failure: ordinary operation, limits with errors and mode changes, and budgets. Each finding comes with a concrete failing case. Findings R1 to R12 come from the plan review, S1 to S3 from the second review of the plan, which worked further cases through the fixed plan, and S4 was found while the specification was written. The fixes are part of the specification and the interface manual.
 
 Testbench runs are named by their plusargs. Model analyses are those of the reference model document.
 

@@ -314,44 +314,44 @@ Every flop is a scan flop, the synchronizers' and the DDR capture flops included
      - ``afex_data[0]``
      - ``afex_ctrl[0]``
      - 0
-     - to be measured
+     - 972
    * - 1
      - ``afex_data[1]``
      - ``afex_ctrl[1]``
      - 0
-     - to be measured
+     - 972
    * - 2
      - ``afex_data[2]``
      - ``afex_ctrl[2]``
      - 1
-     - to be measured
+     - 1,031
    * - 3
      - ``afex_data[3]``
      - ``afex_ctrl[3]``
      - 1
-     - to be measured
+     - 1,030
    * - 4
      - ``afey_data[0]``
      - ``afey_ctrl[0]``
      - 2
-     - to be measured
+     - 991
    * - 5
      - ``afey_data[1]``
      - ``afey_ctrl[1]``
      - 2
-     - to be measured
+     - 991
    * - 6
      - ``afey_data[2]``
      - ``afey_ctrl[2]``
      - 3
-     - to be measured
+     - 935
    * - 7
      - ``afey_data[3]``
      - ``afey_ctrl[3]``
      - 3
-     - to be measured
+     - 934
 
-Chains 2k and 2k + 1 form group k. Each group holds 20 to 30% of the scan flops, and its instances are spread over the die (both lane channels and the north band), so that each phase's current is spread like the functional current. The group of every instance is a table in ``wapiti_core``. The chains are stitched by group and location after placement, and no chain leaves its group, so shift paths see no stagger.
+Chains 2k and 2k + 1 form group k. Each group holds 20 to 30% of the scan flops (24.7, 26.2, 25.2 and 23.8% of 7,856 in the placement recorded as ``place_scan_input_gate``, with the chain lengths above). The group of every instance is a table in ``wapiti_core``: groups 0 and 1 hold the lanes and references of the north lane channel, groups 2 and 3 those of the south one, and the other units are shared out so that each group holds about a quarter of the flops. Whether each phase's current is spread widely enough is judged by the shift IR check, which has not been run yet. The chains are stitched by group and location after placement, and no chain leaves its group, so shift paths see no stagger.
 
 ``scan_stagger`` gives group k the clock delayed by k x D in shift and the plain clock otherwise. D is a chain of delay cells of about 10 ns at the slow corner, so the four groups fire at 0, 10, 20 and 30 ns of the 40 ns shift period and group 3 still fires 10 ns before the next edge. Because D follows the cells, it is about 4.4 ns at the fast corner (the kit Liberty gives the delay cell ``sg13g2_dlygate4sd3_1`` about 0.57 ns at slow and 0.25 ns at fast at light load), and the edges then span only 0 to 13.5 ns. Fifteen cells make the step, 9.4 to 10.4 ns at the slow corner and 4.1 to 4.5 ns at the fast corner with the 5% derates, measured in OpenSTA on the synthesized netlist. The step on the routed tree is to be measured.
 
@@ -423,7 +423,7 @@ Every read port drives a flop beside its pins with no logic between. ``A_DLY`` a
 Units
 -----
 
-Cell budgets are estimates from the plan. The synthesized counts are to be measured by trial synthesis.
+Cell budgets are the plan's estimates. The synthesized counts by module are in the trial synthesis record in runs/ (38,624 logic cells at four slots).
 
 .. list-table::
    :header-rows: 1
