@@ -133,6 +133,32 @@ test-check-floorplan:
 	  fi; \
 	done
 
+# trial clock tree and global route, outside ci, in a folder of their own
+CTS_DIR ?= build/cts
+CTS_ENV = FLOW_DIR=$(CTS_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE)
+
+.PHONY: cts global-route
+cts: $(CTS_DIR)/11_cts.odb
+global-route: $(CTS_DIR)/12_grt.odb
+
+$(CTS_DIR)/11_cts.odb: $(FLOW_DIR)/10_place.odb flow/cts.tcl flow/corner_timing.tcl $(COMMON) $(SDC_FILE)
+	$(MAKE) FLOW_DIR=$(CTS_DIR) CTS_DIR=$(CTS_DIR) stage-cts PLACE_DB=$(FLOW_DIR)/10_place.odb
+
+$(CTS_DIR)/12_grt.odb: $(CTS_DIR)/11_cts.odb flow/global_route.tcl flow/congestion.py $(COMMON) $(SDC_FILE)
+	$(MAKE) FLOW_DIR=$(CTS_DIR) CTS_DIR=$(CTS_DIR) stage-global-route
+
+.PHONY: stage-cts stage-global-route
+stage-cts:
+	$(call run_stage,11_cts,$(CTS_ENV) PLACE_DB=$(PLACE_DB) $(OPENROAD) flow/cts.tcl && \
+	  for corner in slow fast; do $(CTS_ENV) CHECK_STAGE=11_cts CORNER=$$corner $(OPENROAD) flow/corner_timing.tcl || exit 1; done)
+	@grep -E '^(timing|insertion|advance|hold buffers)' $(CTS_DIR)/logs/11_cts.log
+
+stage-global-route:
+	$(call run_stage,12_grt,$(CTS_ENV) CTS_DB=$(CTS_DIR)/11_cts.odb $(OPENROAD) flow/global_route.tcl && \
+	  $(CTS_ENV) $(OPENROAD_PYTHON) flow/congestion.py --odb $(CTS_DIR)/12_grt.odb \
+	    --guides $(CTS_DIR)/12_grt.guide --png $(CTS_DIR)/12_grt_congestion.png)
+	@grep -E '^(timing|congestion)' $(CTS_DIR)/logs/12_grt.log
+
 picture: $(FLOW_DIR)/10_place.odb
 	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(FLOW_DIR)/10_place.odb --png runs/placed_layout.png
 	@ls -l runs/placed_layout.png
@@ -151,7 +177,7 @@ model-check:
 	$(PYTHON) model/gen_vectors.py --check
 
 # the testbench on the RTL, through sign-off's design and bench checks
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/wapiti.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/bench
 

@@ -405,8 +405,10 @@ module wapiti_core
 
   // c1: one copy of the sample register per lane channel, kept apart in synthesis
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    localparam int GROUP = slot_group(2 * channel);
+
     (* keep *)
-    always_ff @(posedge group_clk[slot_group(2 * channel)] or negedge core_rst_n) begin
+    always_ff @(posedge group_clk[GROUP] or negedge core_rst_n) begin
       if (!core_rst_n) begin
         c1_valid[channel] <= 1'b0;
         c1_token[channel] <= 1'b0;
@@ -521,11 +523,13 @@ module wapiti_core
   // each lane channel takes its own copy of the select and picks one of its hold
   // registers, so only registers drive the long wires to and from the channels
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_read
+    localparam int GROUP = slot_group(2 * channel);
+
     logic [1:0]          sel_copy;
     logic [ACC_BITS-1:0] word_q;
 
     (* keep *)
-    always_ff @(posedge group_clk[slot_group(2 * channel)] or negedge core_rst_n) begin
+    always_ff @(posedge group_clk[GROUP] or negedge core_rst_n) begin
       if (!core_rst_n) begin
         sel_copy <= '0;
         word_q <= '0;

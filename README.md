@@ -18,15 +18,16 @@ Placement figures come from commit 32e481c, testbench and mutant figures from co
 | keep-out | 300 x 300 um at the core's north-east | no cells and no wires inside | `make check-floorplan` |
 | scan groups | each chain in one group, no group over 30% of scan flops | 24.7, 26.2, 25.2, 23.8% of 7,856 flops (`runs/stagger_group_map.csv`) | `make check-floorplan` |
 | throughput (locked goals) | busy at least 72%, 0 dropped samples, at most 32 cycles per unmixed line | busy 73.50%, 0 dropped samples, 32 cycles per line | `+test=workload` |
+| coverage | 90% of lines and of branches | 98.6% of lines, 96.5% of branches | `make bench` |
 | constraints | every endpoint constrained, every exception with a reason | `signoff run --early` passes lock, constrained, sdc and exceptions | `make ci-early` |
 | hold (fast and slow), IR in both modes, hold buffers under 8%, DRC, LVS, shift and BIST on the final netlist | as the requirements give | not run yet | |
 
 
 ## State
 
-Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model and its analyses (`doc/model.rst`), the RTL of every unit at full size (four pen slots, 11 SRAMs), the constraints for `func`, `shift` and `capture`, and the flow through detailed placement with the scan chains stitched. `signoff run --only lock,design,bench,mutants` passes: all twelve testbench runs pass in 21.6 s of simulation, and the benches catch 27 of 30 mutants over all modules and 17 of 20 in control logic (`doc/test_plan.rst`). The flow through placement and its checks, and `signoff run --early` on the placed database, pass in CI.
+Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model and its analyses (`doc/model.rst`), the RTL of every unit at full size (four pen slots, 11 SRAMs), the constraints for `func`, `shift` and `capture`, and the flow through detailed placement with the scan chains stitched. `signoff run --only lock,design,bench,coverage,mutants` passes: all twelve testbench runs pass in 21.6 s of simulation, they cover 98.6% of the RTL's lines and 96.5% of its branches, and they catch 27 of 30 mutants over all modules and 17 of 20 in control logic (`doc/test_plan.rst`). The flow through placement and its checks, and `signoff run --early` on the placed database, pass in CI.
 
-Open: the clock trees, routing, the GDS, the whole sign-off run, hold, IR drop in functional and shift modes, the staggered shift simulation and BIST on the final netlist, and coverage, none of which has been run yet. The pen-slot count is open too: four slots measure 38,624 cells, and three would come nearer the planned 32,000 by estimate, but would give 9 SRAMs instead of the required 11 (`runs/trial_synthesis.rst`).
+Open: the clock trees, routing, the GDS, the whole sign-off run, hold, IR drop in functional and shift modes, the staggered shift simulation and BIST on the final netlist, none of which has been run yet. The pen-slot count is open too: four slots measure 38,624 cells, and three would come nearer the planned 32,000 by estimate, but would give 9 SRAMs instead of the required 11 (`runs/trial_synthesis.rst`).
 
 The placement figures above come from commit 32e481c and the testbench and mutant figures from commit 585a49e.
 
@@ -53,9 +54,9 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and vector check, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, the floorplan and scan check with its bad inputs, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test and vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan and scan check with its bad inputs, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, pads, macros, regions, scan replacement, power grid, global placement, chain stitching and detailed placement, in `build/flow/` |
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
-| `make bench` | runs the testbench and the mutants through `signoff run --only lock,design,bench,mutants` |
+| `make bench` | runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` |
 
 `make ci` took 7.5 minutes on a clean clone with an empty HOME, at 8 threads on this machine (15 cores). `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
