@@ -186,6 +186,8 @@ The bench was last run through sign-off with the groups ``lock``, ``design``, ``
 
 The workload run gives ``busy_pct`` 73.50, ``dropped_samples`` 0 and ``unmix_line_cycles`` 32.
 
+Coverage over all twelve runs, from ``signoff run --only coverage``: 98.6% of the RTL's lines (1,878 of 1,905) and 96.5% of its branches (901 of 934), against 90% each. The lines and branches not reached are listed in the check's ``uncovered.txt``; they are a few quarter-wave table entries, the saturation arms of the unmixer, peak and track arithmetic, the collar's compare with a failing macro, a timeout that meets a loader cycle, and unused case defaults.
+
 The mutant check caught 27 of the 30 mutants drawn over all modules (85% required) and 17 of the 20 drawn in control logic (70% required), with one more control mutant proved equivalent. It took 210 s on eight threads. The survivors and the reasons why the pins cannot show them are as follows.
 
 .. list-table::
