@@ -121,3 +121,30 @@ set stagger_instances u_core.u_stagger.*
 # setup repair leaves room for the tree's skew and routed parasitics, which placement does not see yet
 set setup_margin 0.1
 set setup_repair_tns 100
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
+# the kit's fanout limit of 8 holds on clock nets too
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set macro_pattern RM_IHPSG13*
+set group_clock_pin u_core.u_stagger.g_select*.u_mux.u_mux/X
+set afe_clock_pins {u_core.u_afex_clock.u_mux/X u_core.u_afey_clock.u_mux/X}
+set clock_gate_cell sg13g2_slgcp_1
+set hold_margin 0.05
+set hold_buffer_share 0.08
+# the two corners of the tree stage take the kit's own views, whose slow and fast revisions match
+set kit_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set slow_libs [list $kit_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_lib_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib {*}$macro_libs]
+# the kit ships the macros' fast view at -55 C only
+set fast_libs [list $kit_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_lib_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  {*}[lmap cell $macro_cells {string cat $sram_dir/lib/${cell}_fast_1p32V_m55C.lib}]]
+
+# global routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

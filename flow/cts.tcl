@@ -1,0 +1,149 @@
+source flow/common.tcl
+
+# hold is repaired at both corners in one session, since a slow-only repair leaves fast misses
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(PLACE_DB)
+read_sdc $sdc_file
+source $rc_script
+set_derates
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use $dont_use
+foreach port [concat [all_inputs] [all_outputs]] {
+  set_dont_touch [get_nets [get_name $port]]
+}
+set_dont_touch [get_cells $stagger_instances]
+
+# repair and tree buffers join no group, so every free cell that lies in a region joins it before legalization
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "cts: $joined free cells joined the region they lie in"
+}
+
+# clock arrival at the flops and at the macros' clock pins, by group
+proc report_insertion {stage} {
+  global flow_dir group_clock_pin
+  set channel [open $flow_dir/$stage.insertion w]
+  puts $channel "group sinks kind min_ns mean_ns max_ns"
+  foreach root [get_pins $group_clock_pin] {
+    regexp {g_select\[(\d+)\]} [get_full_name $root] -> group
+    set flops {}
+    set macros {}
+    foreach pin [get_fanout -from $root -endpoints_only -flat] {
+      if {![get_property $pin is_register_clock] || [string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      if {[string match *u_macro/* [get_full_name $pin]]} {
+        lappend macros $pin
+      } else {
+        lappend flops $pin
+      }
+    }
+    foreach kind {flops macros} {
+      set arrivals [lmap pin [set $kind] {get_property $pin arrival_max_rise}]
+      set arrivals [lsearch -all -inline -not $arrivals {}]
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set line [format "%d %d %s %.3f %.3f %.3f" $group [llength $arrivals] $kind \
+        [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+      puts $channel $line
+      puts "insertion $stage: group $line"
+    }
+  }
+  close $channel
+}
+
+# group trees
+# the tree is built on the nets below the group multiplexers and the receivers' clock multiplexers, because the
+# pad nets are dont_touch; every gated net is listed, since the builder gives an unlisted one no tree
+set clock_nets [get_nets -of_objects [get_pins [concat $group_clock_pin $afe_clock_pins]]]
+foreach gate [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"] {
+  lappend clock_nets [get_nets -of_objects [get_pins [get_name $gate]/GCLK]]
+}
+set clock_nets [lmap net $clock_nets {[sta::sta_to_db_net $net] getName}]
+puts "cts: [llength $clock_nets] clock nets"
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $clock_nets] -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_sink_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets
+report_cts -out_file $flow_dir/11_cts.cts.rpt
+join_regions
+detailed_placement -max_displacement {800 600}
+
+# port budgets follow the tree, so the constraints are read again with it built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_derates
+estimate_parasitics -placement
+report_timing_figures 11_cts_tree
+report_insertion 11_cts_tree
+
+# setup, then hold with a margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+report_timing_figures 11_cts_setup
+set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+repair_timing -hold -hold_margin $hold_margin
+report_timing_figures 11_cts_hold
+
+join_regions
+detailed_placement -max_displacement {800 600}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# hold buffers against the cell area
+set names [dict create]
+foreach name $before {
+  dict set names $name 1
+}
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $names [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "hold buffers: %d cells, %.0f um2 of %.0f um2 cell area, %.2f%% (limit %.0f%%)" \
+  $hold_count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}] [expr {100 * $hold_buffer_share}]]
+
+estimate_parasitics -placement
+report_timing_figures 11_cts
+report_insertion 11_cts
+report_clock_skew -digits 3 > $flow_dir/11_cts_skew.rpt
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $flow_dir/11_cts_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 3 > $flow_dir/11_cts_hold.rpt
+save_stage 11_cts
