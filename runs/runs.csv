@@ -12,6 +12,6 @@ place_setup_repair,2026-12-22,uncommitted,detailed placement,-4.035,-32.173,-0.6
 place_setup_repair_scan_input_false_path,2026-12-22,uncommitted,detailed placement,-0.764,-3.905,-0.653,,,,scratch SDC with a false path from the scan inputs to SCD; -0.003 ns before legalization; the early run fails that false path in constrained (record: Setup repair in detailed placement)
 place_second_repair,2026-12-22,uncommitted,detailed placement,-0.699,-3.074,-0.653,,,,second repair_timing and legalization on the scratch SDC run; not kept (record: Setup repair in detailed placement)
 place_scan_input_gate,2026-12-22,32e481c,detailed placement,-0.032,-0.059,-0.649,,,815019,slow corner; ideal clocks; scan inputs gated by test_mode in the RTL; RTL paths restructured; ci-flow; floorplan check 9 of 9 and ci-early pass (record: Trial synthesis and sizing of the full core)
-cts_trial_buf16_slow_hold,2026-12-22,uncommitted,clock tree,-0.406,-7.079,-0.353,,,962274,buf_16 tree every 100 um; hold repaired at slow only; fast hold -0.353 on 738 endpoints; hold buffers 0.96%; macro advance 0.87 to 1.44 ns slow (record: Trial clock tree and global route)
-cts_trial_two_corner_hold,2026-12-22,uncommitted,clock tree,-0.506,-2.205,0.015,,,930804,buf_16/8/4 tree every 200 um; hold at slow and fast with kit views; slow hold +0.016; hold buffers 4.06%; macro advance 0.49 to 1.13 ns slow (record: Trial clock tree and global route)
-grt_trial,2026-12-22,uncommitted,global route,-0.641,-30.395,-0.034,750,,930804,on cts_trial_two_corner_hold; overflow Metal4 81 Metal5 669 all on bond pad nets in the pad ring; centre gap 41 to 61% and west strip 58 to 73% of free vertical tracks (record: Trial clock tree and global route)
+cts_trial_buf16_slow_hold,2026-12-22,eb75837,clock tree,-0.406,-7.079,-0.353,,,962274,buf_16 tree every 100 um; hold repaired at slow only; fast hold -0.353 on 738 endpoints; hold buffers 0.96%; macro advance 0.87 to 1.44 ns slow (record: Trial clock tree and global route)
+cts_trial_two_corner_hold,2026-12-22,eb75837,clock tree,-0.506,-2.205,0.015,,,930804,buf_16/8/4 tree every 200 um; hold at slow and fast with kit views; slow hold +0.016; hold buffers 4.06%; macro advance 0.49 to 1.13 ns slow (record: Trial clock tree and global route)
+grt_trial,2026-12-22,eb75837,global route,-0.641,-30.395,-0.034,750,,930804,on cts_trial_two_corner_hold; overflow Metal4 81 Metal5 669 all on bond pad nets in the pad ring; centre gap 41 to 61% and west strip 58 to 73% of free vertical tracks (record: Trial clock tree and global route)
