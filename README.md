@@ -6,7 +6,7 @@ Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built i
 
 ## Targets and results
 
-Placement figures come from commit 32e481c, testbench and mutant figures from commit 585a49e, and each from the run named in the last column, which are recorded in `runs/` (the runs table `runs/runs.csv` and one record for each run that decided something). Nothing here is signed off: the design has been placed, but not yet given a clock tree, routed or run through a whole `signoff run`.
+Placement figures come from commit 32e481c, testbench, coverage and mutant figures from commit b2e5c75, trial clock-tree and global-route figures from commit eb75837, and each from the run named in the last column, which are recorded in `runs/` (the runs table `runs/runs.csv` and one record for each run that decided something). Nothing here is signed off: the design has been placed, and given a clock tree and a global route only in a trial, but not routed or run through a whole `signoff run`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -20,16 +20,18 @@ Placement figures come from commit 32e481c, testbench and mutant figures from co
 | throughput (locked goals) | busy at least 72%, 0 dropped samples, at most 32 cycles per unmixed line | busy 73.50%, 0 dropped samples, 32 cycles per line | `+test=workload` |
 | coverage | 90% of lines and of branches | 98.6% of lines, 96.5% of branches | `make bench` |
 | constraints | every endpoint constrained, every exception with a reason | `signoff run --early` passes lock, constrained, sdc and exceptions | `make ci-early` |
-| hold (fast and slow), IR in both modes, hold buffers under 8%, DRC, LVS, shift and BIST on the final netlist | as the requirements give | not run yet | |
+| hold and hold buffers, trial clock tree | hold >= 0 at slow and fast, hold buffers under 8% of cell area | +0.016 ns slow, +0.015 ns fast, 4.06% (placement parasitics, setup WNS -0.506 ns after the tree) | `cts_trial_two_corner_hold` (`runs/trial_cts_global_route.rst`) |
+| global route, trial | no overflow | 750, all on the bond-pad nets in the pad ring; none in the core | `grt_trial` |
+| IR in both modes, DRC, LVS, routed timing, shift and BIST on the final netlist | as the requirements give | not run yet | |
 
 
 ## State
 
 Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model and its analyses (`doc/model.rst`), the RTL of every unit at full size (four pen slots, 11 SRAMs), the constraints for `func`, `shift` and `capture`, and the flow through detailed placement with the scan chains stitched. `signoff run --only lock,design,bench,coverage,mutants` passes: all twelve testbench runs pass in 21.6 s of simulation, they cover 98.6% of the RTL's lines and 96.5% of its branches, and they catch 27 of 30 mutants over all modules and 17 of 20 in control logic (`doc/test_plan.rst`). The flow through placement and its checks, and `signoff run --early` on the placed database, pass in CI.
 
-Open: the clock trees, routing, the GDS, the whole sign-off run, hold, IR drop in functional and shift modes, the staggered shift simulation and BIST on the final netlist, none of which has been run yet. The pen-slot count is open too: four slots measure 38,624 cells, and three would come nearer the planned 32,000 by estimate, but would give 9 SRAMs instead of the required 11 (`runs/trial_synthesis.rst`).
+Open: the committed clock-tree and routing stages, the GDS, the whole sign-off run, routed timing and hold, IR drop in functional and shift modes, the staggered shift simulation and BIST on the final netlist. A trial clock tree and global route outside CI (`runs/trial_cts_global_route.rst`) gave the first figures above and the next changes: the bond-pad nets joined in the pad stage, a chosen macro clock advance (the tree gave 0.49 to 1.13 ns against the planned 0.8 ns), a stronger stagger multiplexer cell, and buffering of `scan_en`. The pen-slot count is open too: four slots measure 38,624 cells, and three would come nearer the planned 32,000 by estimate, but would give 9 SRAMs instead of the required 11 (`runs/trial_synthesis.rst`).
 
-The placement figures above come from commit 32e481c and the testbench and mutant figures from commit 585a49e.
+The placement figures above come from commit 32e481c, the testbench, coverage and mutant figures from commit b2e5c75, and the trial clock-tree and global-route figures from commit eb75837.
 
 ## Layout of the repository
 
@@ -56,6 +58,7 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 |---|---|
 | `make ci` | the test command: model self-test and vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan and scan check with its bad inputs, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, pads, macros, regions, scan replacement, power grid, global placement, chain stitching and detailed placement, in `build/flow/` |
+| `make cts`, `make global-route` | trial clock tree (with setup and hold repair at both corners) and global route on the placed database, in `build/cts/`, outside CI |
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
 | `make bench` | runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` |
 
