@@ -268,7 +268,9 @@ report_insertion 11_cts_tree
 set memory_lead 0.8
 set memory_buffer_delay 0.15
 set memory_master [[ord::get_db] findMaster $cts_tree_buffer]
+set dbu [$block getDbUnitsPerMicron]
 set moves 0
+set empty_leaves 0
 foreach group [array names macro_pins] {
   set target [expr {$flop_mean($group) - $memory_lead - $memory_buffer_delay}]
   set by_macro [dict create]
@@ -293,24 +295,51 @@ foreach group [array names macro_pins] {
         set best_net $net
       }
     }
-    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    # the BIST clock pins are no register clocks to the timer, but the builder hangs them on far leaves
+    set db_macro [[sta::sta_to_db_pin $pin] getInst]
+    set iterms [lmap iterm [$db_macro getITerms] {expr {[string match *CLK [[$iterm getMTerm] getName]] &&
+      [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
     set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
     set name "clkbuf_memory_[incr moves]"
     set buffer [odb::dbInst_create $block $memory_master $name]
     set branch [odb::dbNet_create $block "${name}_net"]
     $branch setSigType CLOCK
+    set old_nets {}
     foreach iterm $iterms {
+      lappend old_nets [$iterm getNet]
       $iterm disconnect
       $iterm connect $branch
     }
     [$buffer findITerm X] connect $branch
     [$buffer findITerm A] connect [sta::sta_to_db_net $best_net]
-    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+
+    # a buffer left inside the halo is legalized outside the region that the pins face, up to 400 um away,
+    # so it goes into the first row beyond the halo
+    set box [$db_macro getBBox]
+    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set y [expr {[$box yMin] - $macro_halo * $dbu - [$memory_master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $macro_halo * $dbu}]
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$memory_master getWidth] / 2)}] $y
     $buffer setPlacementStatus PLACED
+
+    # leaves that only fed the BIST clock pins
+    foreach net [lsort -unique $old_nets] {
+      if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $net
+      incr empty_leaves
+    }
   }
 }
-puts "cts: $moves memories given a clock buffer on their tree"
+puts "cts: $moves memories given a clock buffer on their tree beside the pins, $empty_leaves emptied leaves removed"
 
 # the falling-edge flops' inverter hangs below a leaf and its own tree follows, so its input moves up the
 # domain's tree to the level that brings their mean arrival nearest that of the domain's rising-edge flops
@@ -333,7 +362,14 @@ foreach name $inverters {
     puts "cts: inverter $name has no flops to balance against"
     continue
   }
-  set fall_arrivals [lsearch -all -inline -not [lmap pin $fall_pins {get_property $pin arrival_max_fall}] {}]
+  # their clock pins rise on the clock's falling edge, which the pad and the tree pass about 1 ns slower
+  set fall_arrivals {}
+  foreach pin $fall_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend fall_arrivals [expr {$arrival - [get_property [lindex [get_property $pin clocks] 0] period] / 2}]
+    }
+  }
   set rise_arrivals [lsearch -all -inline -not [lmap pin $rise_pins {get_property $pin arrival_max_rise}] {}]
   set late [expr {[tcl::mathop::+ {*}$fall_arrivals] / [llength $fall_arrivals] - [tcl::mathop::+ {*}$rise_arrivals] / [llength $rise_arrivals]}]
   set start [get_property $input arrival_max_rise]

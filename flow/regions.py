@@ -55,7 +55,8 @@ for row in list(block.getRows()):
     trimmed += 1
 print(f'regions: {trimmed} rows trimmed at the keep-out')
 
-# regions for the modules that the floorplan sizes
+# regions for the modules that the floorplan sizes, and the registers that join them
+extras = settings.table(config['region_extra'])
 for name, region in plan['regions'].items():
     box = die_box(region['box'])
     fence = odb.dbRegion_create(block, name)
@@ -63,14 +64,26 @@ for name, region in plan['regions'].items():
     odb.dbBox_create(fence, *box)
     group = odb.dbGroup_create(fence, name)
     prefixes = tuple(path.replace('/', '.') + '.' for path in region['paths'])
+    extra_prefixes = tuple(path + '.' for path in extras.get(name, []))
     members = 0
+    joined = dict.fromkeys(extras.get(name, []), 0)
     for inst in block.getInsts():
-        if inst.getMaster().getType() == 'CORE' and inst.getName().replace('\\', '').startswith(prefixes):
+        if inst.getMaster().getType() != 'CORE':
+            continue
+        path = inst.getName().replace('\\', '')
+        if path.startswith(prefixes):
             group.addInst(inst)
             members += 1
+        elif path.startswith(extra_prefixes):
+            group.addInst(inst)
+            joined[next(extra for extra in joined if path.startswith(extra + '.'))] += 1
     if members == 0:
         fail(f'regions: {name} holds no cell')
+    for extra, count in joined.items():
+        if count == 0:
+            fail(f'regions: {extra} has no cell to join {name}')
+    joined_text = f', and {sum(joined.values())} cells of {" ".join(joined)}' if joined else ''
     print(f'regions: {name} {region["box"]} holds {members} cells, {region["cell_area"]:.0f} um2 '
-          f'at {100 * region["density"]:.1f}%')
+          f'at {100 * region["density"]:.1f}%{joined_text}')
 
 design.writeDb(f'{flow_dir}/5_regions.odb')

@@ -95,6 +95,12 @@ set region_members {
   receiver_y {afe_rx 1}
 }
 set region_type INCLUSIVE
+# each slot's frequency word and code registers join the band of the reference generator that reads them
+# every cycle; the band sizes leave them out (about 100 cells a slot)
+set region_extra {
+  lanes_01 {u_core.u_frame.g_slot[0] u_core.u_frame.g_slot[1]}
+  lanes_23 {u_core.u_frame.g_slot[2] u_core.u_frame.g_slot[3]}
+}
 
 # scan chains: chain k runs from the k-th input to the k-th output through the k-th output buffer, and
 # chains 2g and 2g+1 form stagger group g
@@ -109,7 +115,7 @@ set scan_first_stage u_stage1
 # power grid
 set rail_width 0.44
 set strap_top1 {width 2.2 pitch 75.6 offset 13.6}
-set strap_top2 {width 2.2 pitch 75.6 offset 13.6}
+set strap_top2 {width 6.0 pitch 75.6 offset 13.6}
 set ring_width 5.0
 set ring_spacing 2.0
 set ring_core_offset 4.5
@@ -117,6 +123,10 @@ set macro_strap_metal5 {width 2.2 pitch 20.0 offset 5.0}
 
 # placement
 set place_density 0.60
+# the AMP read data pins face a 20 um channel, and their flops lie beyond the macro
+set pin_edge_macros {u_core.g_amp[0].u_amp.u_macro u_core.g_amp[1].u_amp.u_macro}
+set pin_edge_pins A_DOUT*
+set pin_edge_buffer sg13g2_buf_4
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set stagger_instances u_core.u_stagger.g_*
