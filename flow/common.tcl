@@ -73,25 +73,67 @@ proc report_timing_figures {stage} {
   close $channel
 }
 
-# repair and tree buffers join no group, so every free cell that lies in a region joins it before legalization
+# repair and tree buffers join no group, so every free cell that lies in a region joins it before legalization;
+# a cell over a macro or its halo joins the nearest region when that is nearer than the macro's side ends,
+# since legalization keeps free cells out of every region and pushed such cells up to 400 um into the gaps
 proc join_regions {} {
+  global macro_halo
   set block [ord::get_db_block]
+  set halo [expr {$macro_halo * [$block getDbUnitsPerMicron]}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [lindex [$region getGroups] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set joined 0
+  set moved_in 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
       continue
     }
     lassign [$inst getLocation] x y
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          [lindex [$region getGroups] 0] addInst $inst
-          incr joined
-        }
+    set best ""
+    set best_distance 0
+    foreach box $boxes {
+      lassign $box group x0 y0 x1 y1
+      set dx [expr {max($x0 - $x, 0, $x - $x1 + 1)}]
+      set dy [expr {max($y0 - $y, 0, $y - $y1 + 1)}]
+      set distance [expr {$dx + $dy}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $group
+        set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      continue
+    }
+    if {$best_distance > 0} {
+      set side_distance ""
+      foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set side_distance [expr {min($x - $x0, $x1 - $x)}]
+          break
+        }
+      }
+      if {$side_distance eq "" || $best_distance >= $side_distance} {
+        continue
+      }
+      incr moved_in
+    }
+    $best addInst $inst
+    incr joined
   }
-  puts "place: $joined free cells joined the region they lie in"
+  puts "place: $joined free cells joined a region, $moved_in of them from over a macro"
 }
 
 # setup repair can string dozens of rebuffer cells in series on one side path, each a few tenths of a
