@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set edge_master [[ord::get_db] findMaster $pin_edge_buffer]
 set edge_buffers 0
+set edge_cells {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $pin_edge_macros [string map {\\ {}} [$inst getName]]] < 0} {
     continue
@@ -60,7 +61,7 @@ foreach inst [$block getInsts] {
     $buffer setOrient [$best getOrient]
     $buffer setLocation $x $row_y
     $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
+    lappend edge_cells $buffer
     incr macro_buffers
   }
   puts "place: $macro_buffers pin-edge buffers at [$inst getName]"
@@ -68,7 +69,12 @@ foreach inst [$block getInsts] {
 if {$edge_buffers == 0} {
   fail "no pin-edge buffer placed"
 }
+
+# dont_touch also bars the supply connections, so it follows them
 global_connect
+foreach buffer $edge_cells {
+  $buffer setDoNotTouch 1
+}
 # timing-driven mode stopped in its buffering (RSZ-2008 on a max_cap buffer), so timing repair waits
 # for the detailed placement stage
 global_placement -density $place_density -routability_driven
