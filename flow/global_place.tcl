@@ -75,6 +75,20 @@ global_connect
 foreach buffer $edge_cells {
   $buffer setDoNotTouch 1
 }
+
+# with the buffers there, placement drew the read data flops and their unit into the channels, and the
+# first global route could not clear them in 250 iterations, so the channels take no cell but the buffers
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $pin_edge_macros [string map {\\ {}} [$inst getName]]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set top [expr {[$box yMin] - $macro_halo * $dbu}]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $macro_halo * $dbu}] \
+    [expr {$top - $amp_channel * $dbu}] [expr {[$box xMax] + $macro_halo * $dbu}] $top]
+  $blockage setSoft
+  puts "place: soft blockage over the channel of [$inst getName]"
+}
 # timing-driven mode stopped in its buffering (RSZ-2008 on a max_cap buffer), so timing repair waits
 # for the detailed placement stage
 global_placement -density $place_density -routability_driven
