@@ -225,7 +225,7 @@ Timing budgets
 Pad delays below come from the kit's I/O Liberty at the slow corner, read at the loads stated. They are estimates until the routed design is timed.
 
 Macro clock advance
-   The macros' address inputs need up to 0.85 ns of hold at the slow corner and their data and mask inputs up to 1.03 ns (1.05 ns on the 256 x 64 macro), against 0.34 to 0.40 ns at the fast corner (kit Liberty). With a balanced tree about 600 macro inputs would need delay cells, against the 8% hold-buffer limit (design review, finding R6). The clock tree therefore reaches every macro about 0.8 ns (slow) ahead of its flops. The hold still needed at slow is 1.05 + 0.05 - 0.8 = 0.30 ns, which the launching flop's clock-to-output (0.24 to 0.41 ns at slow) and its wire mostly cover, and hold repair adds the rest on the few short paths. The advance scales with the tree's cells to about 0.35 ns at fast (estimate, the same ratio as the stagger step), which leaves 0.40 + 0.05 - 0.35 = 0.10 ns to cover. On the read side the macro's clock-to-output (5.15 to 5.39 ns at slow) starts 0.8 ns earlier, so the read data reaches its flop about 4.6 ns after the flop's clock and leaves about 2.5 ns before derate. Paths into the macros lose the same 0.8 ns. Address and data have negative setup, and ``MEN`` and ``WEN`` need up to 0.97 ns, which leaves 7.35 - 0.22 - 0.8 - 0.97 = 5.36 ns for their flop and wire.
+   The macros' address inputs need up to 0.85 ns of hold at the slow corner and their data and mask inputs up to 1.03 ns (1.05 ns on the 256 x 64 macro), against 0.34 to 0.40 ns at the fast corner (kit Liberty). With a balanced tree about 600 macro inputs would need delay cells, against the 8% hold-buffer limit (design review, finding R6). The clock tree therefore reaches every macro about 0.8 ns (slow) ahead of its flops. Each memory's clock pins, the BIST clocks among them, hang on one ``sg13g2_buf_8`` in the first row beyond its halo, fed from the level of its group tree whose arrival gives that lead. The hold still needed at slow is 1.05 + 0.05 - 0.8 = 0.30 ns, which the launching flop's clock-to-output (0.24 to 0.41 ns at slow) and its wire mostly cover, and hold repair adds the rest on the few short paths. The advance scales with the tree's cells to about 0.35 ns at fast (estimate, the same ratio as the stagger step), which leaves 0.40 + 0.05 - 0.35 = 0.10 ns to cover. On the read side the macro's clock-to-output (5.15 to 5.39 ns at slow) starts 0.8 ns earlier, so the read data reaches its flop about 4.6 ns after the flop's clock and leaves about 2.5 ns before derate. Paths into the macros lose the same 0.8 ns. Address and data have negative setup, and ``MEN`` and ``WEN`` need up to 0.97 ns, which leaves 7.35 - 0.22 - 0.8 - 0.97 = 5.36 ns for their flop and wire.
 
 AFE data
    A word launched at one edge is captured at the next edge of the opposite polarity, 20 ns later at the pins. Setup has 20 - 9 = 11 ns less the pad and branch differences. Hold has 1 ns, less the excess of the clock's delay to the capture flop over the data's. The input pad's falling delay (0.68 ns and more at slow) is about 0.6 ns longer than its rising delay (0.13 ns and more), so for the falling-edge capture, where the clock passes the pad falling and new data may pass it rising, the clock branch may exceed the data wire by only about 0.3 ns (estimate). This is why the capture flops sit beside their pads on a short branch.
@@ -555,7 +555,7 @@ The band of 380 um between core and die edge holds the core ring and pad straps 
    * - ACC rows
      - From the south: slot 3 (MX), slot 2 (R0), slot 1 (MX), slot 0 (R0), so that each pair of rows faces one lane channel with its pins.
    * - Lane channels
-     - About 190 um of rows between the macro rows of slots 0 and 1 and of slots 2 and 3 (regions ``lanes_01`` and ``lanes_23``, 51% each), each holding four lanes and the two ``ref_gen`` of its slots.
+     - About 190 um of rows between the macro rows of slots 0 and 1 and of slots 2 and 3 (regions ``lanes_01`` and ``lanes_23``, 51% each), each holding four lanes and the two ``ref_gen`` of its slots. The frequency word and code registers of those slots (about 110 cells a band) join the band too, because their generator adds the word to its phase every cycle. The band sizes leave them out.
    * - Middle band
      - Between slots 1 and 2. X receiver at the west end, FIFOs and merge at the centre.
    * - Centre gap
@@ -565,7 +565,7 @@ The band of 380 um between core and die edge holds the core ring and pad straps 
    * - Y receiver
      - A strip along the south edge, at the centre.
    * - AMP
-     - AMP1 (MX) and AMP0 (R0) above slot 0, from x 60, 20 um clear of every halo, pins facing the channel between them.
+     - AMP1 and AMP0 (both R0) above slot 0, from x 60, each over a 20 um channel of its own that its pins face. Each read data pin drives a ``sg13g2_buf_4`` fixed in the channel's first row under the pin, so that the pin sees a few microns of wire and the buffer drives the way round the macro. The buffers are placed after global placement, because fixed before it they drew the read data flops into the channels, which the router could not then clear.
    * - Unmixer, peak, track
      - East of the AMP pair and in the north band, below and west of the keep-out.
    * - CFG, host, frame, BIST
@@ -581,7 +581,7 @@ Every macro keeps a 20 um halo. The macros block Metal1 to Metal4 and Metal5 car
 Power
 -----
 
-The core ring is on TopMetal1 and TopMetal2. The grid has Metal1 rails, Metal5 straps, TopMetal1 vertical straps and TopMetal2 horizontal straps. Macro grids cross each macro's Metal4 supply pins with Metal5 stripes. Core ``VDD`` and ``VSS`` have six pads each, spread on all sides, and the I/O supplies five pairs.
+The core ring is on TopMetal1 and TopMetal2. The grid has Metal1 rails, TopMetal1 vertical straps 2.2 um wide and TopMetal2 horizontal straps 6 um wide, both at a pitch of 75.6 um. Macro grids cross each macro's Metal4 supply pins with Metal5 stripes. Metal5 carries no core strap, because a horizontal strap there would run along the rails and block their via stacks. The TopMetal2 straps were widened from 2.2 um when the shift check read 2.06% at the fast corner, since the drop rose evenly towards the core's centre, which points to the straps rather than the rails, and TopMetal2 carries no signals. The effect of the wider straps on the drop has not been measured yet. Core ``VDD`` and ``VSS`` have six pads each, spread on all sides, and the I/O supplies five pairs.
 
 Functional IR drop
    The limit is 2% of the supply at 1.25 times the sustained four-pen workload's power. Static drop is linear in current, so this is 2% / 1.25 = 1.6% at the workload's power itself, which is the locked limit at the slow corner, 1.6% x 1.08 V = 17 mV. The chip is one level, so the whole limit belongs to its grid and no share is kept for another level.

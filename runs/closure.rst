@@ -262,14 +262,184 @@ The slews at ``A_BIST_CLK`` come from the memory clock buffers: one buffer serve
 both pin edges from their centre. The hold misses at ``B_DIN`` are what one ECO round leaves; the second
 round's own views read -0.104 ns at one endpoint.
 
+Second round
+------------
+
+The sign-off of ``closing_3_eco1`` and the tree stage of a rebuild of 1e0082e (trial ``main_cts``) gave the
+causes below. Each was fixed in the stage where it arises, judged on the tree stage of a trial (``exp``,
+``obs2``), and the level was then rebuilt in one uninterrupted ``make -k signoff`` (``closing_4``, commit cac39f7).
+
+Tree buffers over the memories
+   Legalization keeps every cell that belongs to no group out of the regions. The tree builder puts its
+   buffers at the branch points of its tree, and 141 of them lay over an ACC row, where the nearest rows
+   outside a region are the centre gap and the west strip. They were moved up to 400 um, and the wires to
+   them made the late branches of each group tree::
+
+      2    0.155    0.101    0.323    2.519 ^ clkbuf_2_1_1_u_core.g_amp[0].u_amp.clk_regs/X (sg13g2_buf_8)
+      2    0.069    0.082    0.426    2.946 ^ clkbuf_3_3_0_u_core.g_amp[0].u_amp.clk_regs/X (sg13g2_buf_8)
+
+   The launching flop of the worst setup path of the tree stage, ``g_lane[4].u_lane.c4_product[1]``, had
+   its clock at 4.031 ns, its capturing flop at 2.727 ns. Before legalization, a free cell over a macro or
+   its halo now joins the nearest region when that is nearer than the macro's ends.
+
+Memory clock pins
+   Each memory's clock buffer took only ``A_CLK`` and ``B_CLK``, which the timer counts as register clocks.
+   The builder hung ``A_BIST_CLK`` and ``B_BIST_CLK`` on leaves up to 430 um away (0.802 ns of slew at
+   ``g_lane[5]`` in ``closing_3_eco1``), and the buffer itself was placed at the pins' centre, inside the
+   halo, from where legalization moved it up to 400 um (``clkbuf_memory_4`` at x 1,374 um for pins at
+   1,737 to 1,767 um). The buffer now takes every clock pin of its memory and goes into the first row beyond
+   the halo, which lies in the region that the pins face. Leaves left without a load are removed (3).
+
+AMP read data
+   The ``A_DOUT`` pins face a 20 um channel, and placement put most of their flops beyond the macro, so the
+   pins drove the way round it (124.4 fF against 64 fF at ``g_amp[0]`` ``A_DOUT[35]``). Each pin now drives
+   a ``sg13g2_buf_4`` fixed in the channel's first row under the pin, with
+   dont_touch set once its supplies are connected. In trial ``exp`` the flops then moved into the channels
+   (``g_amp[0]`` read data flops at y 1,308 to 1,410 um, were 1,341 to 1,709 um).
+
+   The first closing attempt (``closing_4_supply``, 6b49e1c) was stopped in its global route when the
+   ci run of the same commit stopped on 256 open supply pins at placement: dont_touch had been set on the
+   buffers before ``global_connect``, which it bars. It now follows the connections.
+
+   The closing attempt with the buffers fixed before global placement (``closing_4_channels``, 58bcff8)
+   ran its first global route for 55 minutes, five rounds of 50
+   iterations after the router gave up the non-default rules of three clock nets, without clearing the
+   overflow. A route of the same database with three iterations
+   (``grt_probe_channels``) put most of its overflow along the AMP channels::
+
+      Metal3   618241   198719   32.14%   3 /  0 / 157
+      Metal4   847318    81833    9.66%   1 /  1 / 671
+      Total   2893389   505749   17.48%   6 /  2 / 1116
+
+      violation type: Horizontal congestion
+        srcs: net:u_core.amp_rd_data\[104\] net:u_core.amp_rd_data\[116\] ... net:pin_edge_56_net ...
+        bbox = (1216.8000, 1742.4000) - (1224.0000, 1749.6000)
+
+   Three-iteration routes of the placed databases of ``closing_4`` and ``main_cts`` gave totals of the same
+   order (``grt_probe_placed``), so the probe shows where the demand lies, not why that route did not
+   converge. The buffers had drawn the read data flops and much of their unit into the AMP channels (``g_amp[0]``
+   read data flops at y 1,308 to 1,410 um in core coordinates), where their nets and the AMP write data
+   share the few horizontal tracks between the macros. The run was stopped. Soft placement blockages over
+   the channels then made global placement diverge (GPL-0307, HPWL up 25.9% in its last iterations,
+   ``closing_4_blockage``), so they were taken out again, and the buffers are now fixed under their pins at
+   the start of the placement stage, after global placement has placed the flops as in ``closing_3``.
+   Legalization moves whatever lay on their sites.
+
+Frequency words
+   The frequency word and code registers of each slot sat near the CFG memory, up to 950 um from their
+   reference generator's phase adder (``closing_3_eco1``: -0.386 ns from ``g_slot[3].fw[0]`` to
+   ``ahead_q[22]``). They join the band of their generator (``region_extra``, 110 cells a band), which the
+   band sizes leave out. No multicycle path was added.
+
+Falling-edge clocks
+   The inverter move compared the falling-edge flops' ``arrival_max_fall`` with the rising-edge flops'
+   rise arrival, which times the wrong edge. Their clock pins rise on the clock's falling edge, which the
+   input pads pass about 0.7 ns slower than the rising edge. The move now takes the rise arrival less half
+   the period, which found the flops 0.84 ns (``u_rx_x``) and 1.04 ns (``u_rx_y``) late where the old
+   measure read 0.10 and 0.19 ns, and the inverters climb their trees by that much. In capture mode the
+   receivers' falling-edge flops came to 1.00 ns over the mean (trial ``exp``, placement parasitics) from
+   1.43 ns.
+
+Shift IR at the fast corner
+   The drop in the shift map of ``closing_3_eco1`` rose evenly towards the core's centre, which points to
+   the straps rather than the rails. TopMetal2 carries no signals, so its horizontal straps were widened
+   from 2.2 to 6 um at the same 75.6 um pitch. The TopMetal1 straps stay at 2.2 um, because their via
+   stacks to the rails block Metal2 to Metal5 tracks in proportion to their width.
+
+Closing run of the second round
+   ``closing_4`` is ``ECO_ROUNDS=1 make -k signoff THREADS=8`` in a clean clone of cac39f7 beside the
+   locked limits, started at 01:18. The ECO stage was held to one round for the session's time, since the
+   second round of ``closing_3`` changed func slow setup by 5 ps and hold by 3 ps. The session ended before
+   the run did: the run reached the detailed route's antenna passes and was stopped with the session, so
+   it has no ECO round, no GDS and no sign-off. Its figures so far (``closing_3`` from its record above):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - stage
+        - ``closing_3``
+        - ``closing_4``
+      * - placement, setup WNS
+        - -0.302 ns (``main_cts``)
+        - -0.089 ns
+      * - tree, setup WNS / hold, slow and fast
+        - -0.097 / -0.012 ns, 1 slow and 5 fast hold misses
+        - +0.033 / +0.038 ns, no hold miss
+      * - tree, flop insertion per group (slow)
+        - 2.70 to 4.29 ns (``main_cts``)
+        - 2.90 to 4.16 ns, three groups within 0.76 ns
+      * - hold buffers after the tree
+        - 2.22% (``main_cts``)
+        - 2.36%
+      * - first global route
+        - cleared in 14 iterations
+        - cleared in 7 iterations, 0 overflow on every layer; the two incremental routes after repair also left none
+      * - global route, setup WNS after repair (route estimate)
+        - -0.978 ns
+        - -1.010 ns, ``g_lane[6].u_acc.rd_data[0]`` to ``g_lane[6].u_lane.wr_data[31]``
+      * - global route stage time
+        - about 15 minutes
+        - 646 s
+      * - detailed route
+        - 0 markers after 16 iterations
+        - 0 markers after 16 iterations; 25, 2 and 1 antenna nets after passes 1 to 3
+
+   The worst path at global route is the accumulator add of lane 6, with its launching flop's clock at
+   3.615 ns and its capturing flop's at 2.848 ns (route estimate): 0.77 ns of the group tree's skew lies
+   against it. The group trees are balanced by level count, not by delay, and the late branches that
+   remain after the region fix are the next cause to take on for setup.
+
+   The tree database of ``closing_4`` holds two clock gate clones without a clock,
+   ``clone_1_u_core.u_unmix.u_mag1_gate.u_icg`` and ``clone_1_u_core.u_unmix.u_mag2_gate.u_icg``, found by
+   timing it in capture mode, where their flops had no clock arrival. Its placement database has none, and
+   every repair_timing of the flow already skips gate cloning, so the clones came from the tree stage's own
+   repairs, most likely the design repair after the gates' move (its fanout repair). The run would have
+   failed structure and equivalence on them. Holding the gates dont_touch through that repair stopped it
+   (RSZ-3006, it could not buffer ahead of a held gate), so each clone now takes its original's nets on any
+   open input pin after the repair (``connect_gate_clones``, which joined the two clock pins on the
+   ``closing_4`` tree database), and every stage from placement on fails when a clock pin has no net
+   (``check_clock_pins``, which fails on that database and passes on its placement and on ``main_cts``).
+
+   The congestion map of the global route, with the guide coverage over the ACC row crossings
+   (``runs/closing_4_congestion.png``)::
+
+      congestion: row window nets tracks use_pct
+      congestion: row 0 at y 492 west_strip (x 380 to 420) 36 126 28.6
+      congestion: row 0 at y 492 west_macro (x 420 to 1123) 14 0 -
+      congestion: row 0 at y 492 centre_gap (x 1123 to 1401) 387 867 44.7
+      congestion: row 0 at y 492 east_macro (x 1401 to 2103) 19 0 -
+      congestion: row 1 at y 859 west_strip (x 380 to 420) 69 126 54.8
+      congestion: row 1 at y 859 west_macro (x 420 to 1123) 15 0 -
+      congestion: row 1 at y 859 centre_gap (x 1123 to 1401) 465 867 53.7
+      congestion: row 1 at y 859 east_macro (x 1401 to 2103) 19 0 -
+      congestion: row 2 at y 1108 west_strip (x 380 to 420) 84 126 66.7
+      congestion: row 2 at y 1108 west_macro (x 420 to 1123) 12 0 -
+      congestion: row 2 at y 1108 centre_gap (x 1123 to 1401) 401 867 46.3
+      congestion: row 2 at y 1108 east_macro (x 1401 to 2103) 17 0 -
+      congestion: row 3 at y 1475 west_strip (x 380 to 420) 109 126 86.5
+      congestion: row 3 at y 1475 west_macro (x 420 to 1123) 21 0 -
+      congestion: row 3 at y 1475 centre_gap (x 1123 to 1401) 452 867 52.2
+      congestion: row 3 at y 1475 east_macro (x 1401 to 2103) 22 0 -
+      congestion: guide coverage over the free tracks of all layers by core gcell, median 27%, 99th percentile 104%, max 168% (guides overstate the wiring, so these are relative figures)
+      congestion: picture build/flow/12_grt_congestion.png
+
+
 Not done
 --------
 
-- The frequency-word and phase registers of the reference generators were not placed by the data flow.
+- No sign-off exists of the second round's flow. ``closing_4`` was stopped with the session in its
+  detailed route, so every class stays in the pending list with its ``closing_3_eco1`` figure, and the
+  second round's fixes stand only on the tree, global route and detailed route figures above.
+- The ECO stage ran no round on ``closing_4``; its one-round setting was for the session's time.
+- The capture-mode port skew was judged only on placement parasitics: the receivers' falling-edge flops
+  came to 1.00 ns over the mean in trial ``exp`` against 1.2 ns, a margin that routing may take.
+  Moving the receivers' test clock tap up the group tree would add margin, but in shift mode it would move
+  the receivers' flops against their chain neighbours, whose hold the flow does not repair there, so it
+  was not done.
+- The group trees are balanced by level count. Branches that still arrive late, 0.77 ns against the
+  worst path at global route, are the next cause to take on for setup.
 - Setup repair on global-route parasitics was tried twice and left out, as above.
-- The AMP output loads: the drive margins that were meant to buffer them at the pin edge were taken out
-  for their run time, and the ECO stage finds no free site beside the pins.
-- The reset trees' upper levels cross the AMP channels; building them along the centre gap, or with the
-  macro channels as keep-outs for their buffers, is the next change to the placement stage.
-- No sign-off run of the closure work exists, so every class stays in the pending list or is marked as
-  fixed only on the trials' figures.
+- Clock gate clones on trunk nets see up to 0.445 ns of clock slew at slow on placement parasitics
+  (trial ``exp``); the leaf buffers that trunk-hung flops get are not given to gates.
+- The reset trees' upper levels still cross the AMP channels; building them along the centre gap was not
+  tried.

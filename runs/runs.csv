@@ -1,8 +1,8 @@
 run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,notes
-place_keepout_blockage,2026-12-22,uncommitted,floorplan to global placement,,,,,,623480,GPL-0301: keep-out blockage counted in every region (record: Global placement, regions and the keep-out)
-place_timing_driven,2026-12-22,uncommitted,global placement,,,,,,623480,timing-driven global placement stopped with RSZ-2008 (record: Global placement, regions and the keep-out)
-place_wrappers_outside_regions,2026-12-22,uncommitted,detailed placement,,,,,,623480,DPL-0036 on 219 cells outside the lane regions (record: Global placement, regions and the keep-out)
-pdn_core_metal5,2026-12-22,uncommitted,power grid,,,,,,623480,PDN-0179 with Metal5 straps in the core grid (record: Power grid, Metal5 straps in the core grid)
+place_keepout_blockage,2026-12-22,uncommitted,floorplan to global placement,,,,,,623480,"GPL-0301: keep-out blockage counted in every region (record: Global placement, regions and the keep-out)"
+place_timing_driven,2026-12-22,uncommitted,global placement,,,,,,623480,"timing-driven global placement stopped with RSZ-2008 (record: Global placement, regions and the keep-out)"
+place_wrappers_outside_regions,2026-12-22,uncommitted,detailed placement,,,,,,623480,"DPL-0036 on 219 cells outside the lane regions (record: Global placement, regions and the keep-out)"
+pdn_core_metal5,2026-12-22,uncommitted,power grid,,,,,,623480,"PDN-0179 with Metal5 straps in the core grid (record: Power grid, Metal5 straps in the core grid)"
 place_first,2026-12-22,uncommitted,detailed placement,-6.217,-1472.0,-0.636,,,757868,buffers between output pads and pins; checker found them (record: Floorplan check on the first detailed placement)
 place_trial,2026-12-22,uncommitted,detailed placement,-5.359,-1451.7,-0.636,,,757443,slow corner; ideal clocks; check_floorplan 6 passed 1 not checked; ci-flow fails on 780 pins with multiple clocks (record: Trial synthesis and first placement of the full core)
 ci_flow_global_place,2026-12-22,uncommitted,global placement,,,,,,728166,checks pass after the SDC change; 15 cells in the keep-out before legalization (record: CI flow on the stitched placement)
@@ -40,6 +40,16 @@ grt_setup_repair,2026-12-23,uncommitted,global route,-1.945,-36.945,-0.351,0,,,s
 grt_setup_repair_locked,2026-12-23,uncommitted,global route,,,,,,,setup repair at global route with unchanged cells locked in legalization: -0.923 before; -0.608 after repair; the incremental route ran over 40 minutes in congestion and was stopped; first route 4 overflow after the new tree (record: Closure)
 eco_rounds_fp3,2026-12-23,uncommitted,ECO,-0.239,,0.025,,0,1011345,ECO stage of 79f2d6b on the routed database of full_pass_3 with 2 rounds: func slow setup -1.067 to -0.239 ns; worst hold over modes and corners 0.025 ns; slew 334 to 0; capacitance 16 to 9; antenna 29 then 2 then 0 after 3 passes; 87 of 87 sizes applied; hold buffers 3.43%; 6 threads (record: Closure)
 closing_1,2026-12-23,79f2d6b,global route,-0.912,-48.030,-0.661,4,,,make -k signoff from a clean clone beside the locked limits; tree with test-clock repeaters; first global route left 4 overflowed gcells at the west end of the AMP1 channel (clkbuf_test_1_net among their nets); drive repair with 20% margins took 21 minutes; the incremental route after it ran 30 minutes without converging and the run was stopped; 8 threads (record: Closure)
-closing_2,2026-12-23,3009411,global route,-0.955,-50.299,-0.852,,,,the clone of closing_1 pulled to 3009411 and make -k signoff run again from the tree stage (no test-clock repeaters; drive repair without margins, 4 minutes); the final incremental route after antenna repair stopped with GRT-0116 (congestion); 8 threads (record: Closure)
+closing_2,2026-12-23,3009411,global route,-0.955,-50.299,-0.852,,,,"the clone of closing_1 pulled to 3009411 and make -k signoff run again from the tree stage (no test-clock repeaters; drive repair without margins, 4 minutes); the final incremental route after antenna repair stopped with GRT-0116 (congestion); 8 threads (record: Closure)"
 closing_3,2026-12-23,97415a4,ECO (2 rounds),-0.443,,-0.104,GRT-0115 warning,0,,the clone of closing_2 pulled to 97415a4 and make -k signoff run again from the global route stage; GRT -0.978 ns; detailed route 0 markers after 16 iterations (stubborn tiles 9 minutes each) and 0 antenna after 3 passes; ECO views func slow -0.689 to -0.448 (round 1) to -0.443 ns (round 2); stopped in finishing for the session's time; 8 threads (record: Closure)
 closing_3_eco1,2026-12-23,97415a4,GDS and sign-off,-0.386,-3.504,-0.073,,0,1018833,sign-off of closing_3's first ECO round in a second clone beside the locked limits (make -k final-gds signoff-run at 6 sign-off workers; make own-checks); SIGNOFF FAIL with 26 passed (lock and antenna now pass); fails slack (setup func slow; hold func slow and fast) clocks (slew 261 ps; capture port skew 1.447 ns) electrical (18 slew; 15 capacitance); own checks pass but shift IR fast (VDD 2.02%; VSS 2.06%); hold buffers 3.42%; handoff-check 19 of 19 (record: Closure)
+main_cts,2026-12-23,1e0082e,tree,-0.097,-0.147,-0.012,,,,rebuild of 1e0082e to the tree stage on a new machine; placement WNS -0.302 ns; capture-mode arrival of the receivers' falling-edge flops 1.43 ns over the mean (placement parasitics); memory clock buffers up to 430 um from their pins; 8 threads (record: Closure; Second round)
+exp,2026-12-23,6b49e1c,tree,-0.250,-0.893,0.012,,,980348,the flow of 6b49e1c before its commit (pin-edge buffers fixed before global placement; slot registers in their bands; TopMetal2 straps 6 um; memory clock buffers with every clock pin beyond the halo; inverter balanced on the falling edge); placement WNS -0.080 ns; hold 0 misses at both corners; hold buffers 1.79%; its placement had 256 open supply pins; 8 threads (record: Closure; Second round)
+obs,2026-12-23,6b49e1c,tree,-0.250,-0.893,0.012,,,,exp's tree stage again with clock_tree_synthesis -obstruction_aware: every figure as in exp; not adopted; 4 threads (record: Closure; Second round)
+obs2,2026-12-23,5529d1d,tree,-0.087,-0.091,-0.004,,,980948,exp's tree stage with free cells over a macro joining the nearest region (141 tree buffers moved in); flop insertion spread per group 0.43 to 0.65 ns (exp 0.34 to 1.15 ns); 4 threads (record: Closure; Second round)
+closing_4_supply,2026-12-23,6b49e1c,global route,,,,,,,make -k signoff in a clean clone beside the locked limits; stopped in the first global route when the ci run of the same commit stopped on 256 open supply pins at placement (dont_touch set before global_connect); 8 threads (record: Closure; Second round)
+closing_4_channels,2026-12-24,58bcff8,global route,,,,not cleared,,,make -k signoff in a clean clone beside the locked limits; tree setup -0.058 ns; hold 0 misses; hold buffers 1.74%; the first global route did not clear its overflow in five rounds of 50 iterations (55 minutes) and the run was stopped; 8 threads (record: Closure; Second round)
+grt_probe_channels,2026-12-24,58bcff8,global route,,,,1116,,,three-iteration global route of closing_4_channels' tree database: overflow along the AMP channels (read and write data; pin-edge and reset nets); 4 threads (record: Closure; Second round)
+closing_4_blockage,2026-12-24,b9ce6f9,global placement,,,,,,,make -k signoff in a clean clone; soft placement blockages over the AMP channels; global placement stopped with GPL-0307 (divergence; HPWL +25.9%); 8 threads (record: Closure; Second round)
+grt_probe_placed,2026-12-24,cac39f7,global route,,,,1322,,,three-iteration global routes of the placed databases of closing_4 (1322 overflowed edges) and of main_cts (1212); the same order as grt_probe_channels (1116 on the tree database) though only closing_4_channels failed to converge; so three iterations do not tell a converging route from one that does not; 3 and 4 threads (record: Closure; Second round)
+closing_4,2026-12-24,cac39f7,detailed route (antenna passes),-1.010,-54.015,-0.398,0,0,991383,ECO_ROUNDS=1 make -k signoff from a clean clone beside the locked limits; placement WNS -0.089 ns; tree setup +0.033 ns and hold +0.038 ns with no miss at slow or fast; hold buffers 2.36%; first global route cleared in 7 iterations with 0 overflow (stage 646 s; WNS at global route -1.010 ns on the route estimate); detailed route 0 markers after 16 iterations; antenna 25 then 2 then 1 nets after passes 1 to 3; stopped with the session before the ECO stage; area is the tree stage's cell area; 8 threads (record: Closure; Second round)

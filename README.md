@@ -6,7 +6,7 @@ Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built i
 
 ## Targets and results
 
-Nothing is signed off. The figures come from run `closing_3_eco1`: the flow of commit 97415a4 (tree stage at 3009411, synthesis and placement at 79f2d6b, unchanged since) in a clean clone beside the locked limits, through the first round of the ECO stage, then `make -k final-gds signoff-run` and `make own-checks`. Its verdict is SIGNOFF FAIL with 26 checks passed, the lock compared; slack, clocks and electrical fail, and every miss is in `signoff/pending`. The clone was restarted twice at a later stage, and the sign-off ran on the first ECO round's database in a second clone for the session's time; `runs/closure.rst` gives the sequence, and `runs/runs.csv` every run.
+Nothing is signed off. The figures come from run `closing_3_eco1`: the flow of commit 97415a4 (tree stage at 3009411, synthesis and placement at 79f2d6b, unchanged since) in a clean clone beside the locked limits, through the first round of the ECO stage, then `make -k final-gds signoff-run` and `make own-checks`. Its verdict is SIGNOFF FAIL with 26 checks passed, the lock compared; slack, clocks and electrical fail, and every miss is in `signoff/pending`. The clone was restarted twice at a later stage, and the sign-off ran on the first ECO round's database in a second clone for the session's time; `runs/closure.rst` gives the sequence, and `runs/runs.csv` every run. The flow has changed since that run; "State" says how, and how far its closing run came.
 
 | target | specification | measured (`closing_3_eco1`) | source |
 |---|---|---|---|
@@ -39,7 +39,9 @@ Nothing is signed off. The figures come from run `closing_3_eco1`: the flow of c
 
 Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model, the RTL of every unit at full size, the constraints for `func`, `shift` and `capture`, a flow of make stages from synthesis through an ECO stage to the final GDS with seal ring and fill, the hand-off views with their check, and the hand-off documents (`doc/pinout.rst`, `doc/stagger_groups.rst`, `doc/ir.rst`, `doc/integration.rst`) with their generators (`make handoff-docs`). In `closing_3_eco1` lock, DRC, LVS, antenna, routing, structure, equivalence, rtl, crossings, grid, constrained, gatesim, power, IR, the goals and recovery pass, shift and capture meet setup and hold at every corner, and every own check passes but shift IR at the fast corner.
 
-Open (`signoff/pending`): func setup at slow (-0.386 ns, frequency word to the reference generators' phase adders), func hold at ACC data pins (-0.073 ns slow, -0.040 ns fast), memory BIST clock pin slews, AMP output loads, clock slew on 19 receiver flops and the capture port skew. Own check: shift IR at the fast corner (2.02% VDD, 2.06% VSS against 2%). Release 1.0 is not built. The RTL is frozen at its last change, commit 9576c33 (`doc/spec.rst`, "Floorplan").
+Open (`signoff/pending`, from `closing_3_eco1`): func setup at slow (-0.386 ns, frequency word to the reference generators' phase adders), func hold at ACC data pins (-0.073 ns slow, -0.040 ns fast), memory BIST clock pin slews, AMP output loads, clock slew on 19 receiver flops and the capture port skew. Own check: shift IR at the fast corner (2.02% VDD, 2.06% VSS against 2%). Release 1.0 is not built. The RTL is frozen at its last change, commit 9576c33 (`doc/spec.rst`, "Floorplan").
+
+Since that run, the flow fixes the cause of each open class at its stage (commits 6b49e1c to cac39f7, `runs/closure.rst`, "Second round"): tree and repair buffers over the memories join the nearest region instead of being legalized into the gaps, each memory's clock buffer takes the BIST clock pins and sits beyond the halo, the AMP read data pins drive buffers fixed under them, the frequency word registers sit in their generator's band, the falling-edge clock inverters are balanced on the falling edge, and the TopMetal2 straps are 6 um wide. Its closing run `closing_4` (cac39f7) met setup and hold at the tree stage and cleared its first global route and its detailed route, and was stopped with the session in the detailed route's antenna passes, so none of these fixes has a sign-off yet and the table above still gives `closing_3_eco1`.
 
 ## Layout of the repository
 
@@ -70,10 +72,10 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final` | clock tree, global route with drive and antenna repair, detailed route with fill cells, the ECO stage on the routed database (hold, drive and setup sizing on extracted parasitics, then an incremental route), and the final database, DEF, netlists and SPEF, in `build/flow/` |
 | `make final-gds` | stream, seal ring, fill and the merged `build/flow/final.gds` (`doc/finishing.rst`) |
 | `make own-checks` | the floorplan and scan check on `final.def`, the gate-level runs (`doc/gatesim.rst`) and the final layout checks (`doc/final_checks.rst`) |
-| `make signoff` | the level to GDS, the own checks and `signoff run --record`; it takes about two hours |
+| `make signoff` | the level to GDS, the own checks and `signoff run --record`; at eight threads the flow alone took about three hours to the ECO stage in `closing_4` |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC in `build/handoff/` (`doc/handoff.rst`) |
 | `make handoff-docs RUN_NAME=...` | regenerates the pinout, the stagger group map, the IR results and the floorplan picture from `build/flow` and the sign-off folder |
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
 | `make bench` | runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` |
 
-`make ci` took 22 minutes on a clean clone of commit 97415a4 with an empty HOME, at 6 threads beside an 8-thread flow run on this machine (15 cores). `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
+`make ci` took 32 minutes on a clean clone of commit cac39f7 with an empty HOME, at 6 threads beside an 8-thread flow run on this machine (15 cores). `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
