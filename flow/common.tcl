@@ -58,6 +58,50 @@ proc drive_repair {args} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+proc connect_gate_clones {} {
+  set block [ord::get_db_block]
+  set connected 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
+      continue
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} {
+      fail "gate clone [$inst getName] has no original"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal]} {
+        set net [[$original findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          $iterm connect $net
+          incr connected
+        }
+      }
+    }
+  }
+  puts "place: $connected open input pins of cloned cells joined their original's nets"
+}
+
+# a clock gate cloned by a repair came without its clock (clone_1_u_core.u_unmix.u_mag1_gate.u_icg in the
+# tree stage of closing_4), so every clock pin of a flop or gate must have a net
+proc check_clock_pins {stage} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GATE_CLK}} {
+        if {[$iterm getNet] eq "NULL"} {
+          lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    fail "$stage: [llength $open] clock pins without a net: [lrange $open 0 9]"
+  }
+  puts "checks $stage: every clock pin has a net"
+}
+
 proc report_timing_figures {stage} {
   global flow_dir
   tee -variable worst -quiet {report_worst_slack -max -digits 3}

@@ -450,4 +450,9 @@ report_insertion 11_cts
 report_clock_skew -digits 3 > $flow_dir/11_cts_skew.rpt
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $flow_dir/11_cts_setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 3 > $flow_dir/11_cts_hold.rpt
+# a repair of this stage cloned two gates (u_unmix.u_mag1_gate and u_mag2_gate in closing_4) and left the
+# clones' clock pins open; they were not there after the design repair, and holding the gates dont_touch
+# stopped that repair (RSZ-3006), so each clone takes its original's nets here
+connect_gate_clones
+check_clock_pins 11_cts
 save_stage 11_cts

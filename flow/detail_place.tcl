@@ -210,4 +210,5 @@ foreach row $worst {
 close $channel
 
 write_def $flow_dir/10_place.def
+check_clock_pins 10_place
 save_stage 10_place

@@ -875,6 +875,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "route: $markers router markers after eco round $round"
   puts "antenna: [check_antennas] nets over the limit after eco round $round"
+  check_clock_pins 13_eco
   save_stage 13_eco
 
   set previous $tag
@@ -902,6 +903,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 if {!$changed_any} {
+  check_clock_pins 13_eco
   save_stage 13_eco
 }
 

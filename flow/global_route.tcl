@@ -78,4 +78,5 @@ estimate_parasitics -global_routing
 report_timing_figures 12_grt
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $flow_dir/12_grt_setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 3 > $flow_dir/12_grt_hold.rpt
+check_clock_pins 12_grt
 save_stage 12_grt

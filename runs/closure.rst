@@ -392,13 +392,14 @@ Closing run of the second round
    The tree database of ``closing_4`` holds two clock gate clones without a clock,
    ``clone_1_u_core.u_unmix.u_mag1_gate.u_icg`` and ``clone_1_u_core.u_unmix.u_mag2_gate.u_icg``, found by
    timing it in capture mode, where their flops had no clock arrival. Its placement database has none, and
-   every repair_timing of the flow already skips gate cloning, so the clones came from the tree stage's own
-   repairs, most likely the design repair after the gates' move (its fanout repair). The run would have
-   failed structure and equivalence on them. Holding the gates dont_touch through that repair stopped it
-   (RSZ-3006, it could not buffer ahead of a held gate), so each clone now takes its original's nets on any
-   open input pin after the repair (``connect_gate_clones``, which joined the two clock pins on the
-   ``closing_4`` tree database), and every stage from placement on fails when a clock pin has no net
-   (``check_clock_pins``, which fails on that database and passes on its placement and on ``main_cts``).
+   every repair_timing of the flow but the hold repair skips gate cloning. The run would have failed
+   structure and equivalence on them. Holding the gates dont_touch through the tree stage's design repair
+   stopped that repair (RSZ-3006, no buffer ahead of a held gate), and the clones were not yet there after
+   it (trial ``cts_guard``), so the step that makes them is not yet known. At the end of the stage each
+   clone now takes its original's nets on any open input pin (``connect_gate_clones``, which joined both
+   clock pins on the ``closing_4`` tree database), and every stage from placement on fails when a clock pin
+   has no net (``check_clock_pins``, which fails on that database and stopped trial ``cts_guard``, and
+   passes on its placement and on ``main_cts``).
 
    The congestion map of the global route, with the guide coverage over the ACC row crossings
    (``runs/closing_4_congestion.png``)::

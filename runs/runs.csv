@@ -53,3 +53,4 @@ grt_probe_channels,2026-12-24,58bcff8,global route,,,,1116,,,three-iteration glo
 closing_4_blockage,2026-12-24,b9ce6f9,global placement,,,,,,,make -k signoff in a clean clone; soft placement blockages over the AMP channels; global placement stopped with GPL-0307 (divergence; HPWL +25.9%); 8 threads (record: Closure; Second round)
 grt_probe_placed,2026-12-24,cac39f7,global route,,,,1322,,,three-iteration global routes of the placed databases of closing_4 (1322 overflowed edges) and of main_cts (1212); the same order as grt_probe_channels (1116 on the tree database) though only closing_4_channels failed to converge; so three iterations do not tell a converging route from one that does not; 3 and 4 threads (record: Closure; Second round)
 closing_4,2026-12-24,cac39f7,detailed route (antenna passes),-1.010,-54.015,-0.398,0,0,991383,ECO_ROUNDS=1 make -k signoff from a clean clone beside the locked limits; placement WNS -0.089 ns; tree setup +0.033 ns and hold +0.038 ns with no miss at slow or fast; hold buffers 2.36%; first global route cleared in 7 iterations with 0 overflow (stage 646 s; WNS at global route -1.010 ns on the route estimate); detailed route 0 markers after 16 iterations; antenna 25 then 2 then 1 nets after passes 1 to 3; stopped with the session before the ECO stage; area is the tree stage's cell area; 8 threads (record: Closure; Second round)
+cts_guard,2026-12-24,uncommitted (the last run as committed after it),tree,0.033,0.000,0.038,,,991383,tree stage of closing_4's placement with the clock pin check: first with the gates dont_touch through design repair (stopped with RSZ-3006); then with the clones joined after that repair (0 joined; the check stopped the stage on the two open clock pins of clone_1_u_core.u_unmix.u_mag1_gate.u_icg and u_mag2_gate); then with the clones joined at the end of the stage; 4 and 6 threads (record: Closure; Second round)
