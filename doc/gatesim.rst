@@ -56,6 +56,8 @@ The run first resets every flop with ``rst_n``, which test mode passes straight 
 
 The DDR capture flops of the X and Y receivers shift on the falling edge of their group clock. A falling-edge flop that follows a rising-edge flop in a chain would take that flop's bit in the same period, so chain stitching puts the falling-edge flops at the head of their chain, right after the scan input. In the placed netlist of the flow run ``place_falling_first`` all 12 such flops lead chain 0 and all 12 lead chain 2, and every chain shifts exactly as many cycles as it has flops. The run measures each chain's length from the read-back, so a falling-edge flop behind a rising-edge one shows as a chain one cycle short of its flop count and fails.
 
+The run also times each chain's first clock edge in the first shift period and compares it with the group's place in the stagger: group g is due g steps after ``clk`` (15 delay cells of 0.65 ns a step, so 0, 9.75, 19.5 and 29.25 ns), half a period later when the chain's first flop shifts on the falling edge, within 0.5 ns, since the models delay nothing else on the clock paths. A group that shifts on the wrong clock still shifts its chains correctly, so only this comparison shows it.
+
 Throughout the run every ``MEN``, ``A_MEN``, ``B_MEN``, ``A_BIST_EN``, ``B_BIST_EN``, ``A_BIST_MEN`` and ``B_BIST_MEN`` pin of every macro (57 pins on 11 macros) must stay 0 while ``test_mode`` is 1 (design review, finding R4). The pins are read at each change that lasts longer than 1 ps and in every shift cycle, and X counts as a violation.
 
 Four-state reset
@@ -140,6 +142,10 @@ Each case is a ``case.json`` in ``tests/cases/gatesim_*`` that names the check, 
      - shift
      - ``A_MEN`` of the CFG macro joined to the ``test_mode`` pad
      - ``A_MEN`` is 1 in test mode.
+   * - ``gatesim_stagger_select``
+     - shift
+     - Select pin of group 2's clock multiplexer tied low
+     - Chains 4 and 5 first clocked 0.00 ns after ``clk``, where group 2 is due at 19.50 ns (placed netlist of a clean clone of commit cac39f7).
    * - ``gatesim_xreset_no_reset``
      - xreset
      - ``RESET_B`` of the flop that drives ``bist_done`` tied high

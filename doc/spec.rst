@@ -359,7 +359,7 @@ Inverting the clock of groups 2 and 3 would place their edges at 20 and 30 ns at
 
 ``scan_en`` changes only while ``clk`` has been low for a whole period (40 ns). The delayed copies lag by at most 30 ns, so they are low too, and the group multiplexers switch between low inputs without a glitch.
 
-In test mode the X AFE domain takes group clock 0 and the Y AFE domain group clock 1 through ``clock_mux``. Clock gates take ``scan_en`` on their ``SCE`` pin. The DDR capture flops on the falling edge may sit in a chain with rising-edge flops, because each hop between the edges then has half a period (20 ns). No chain ends on a synchronizer's first stage, so that no path to a pad starts at a flop that can be metastable in functional mode.
+In test mode the X AFE domain takes group clock 0 and the Y AFE domain group clock 1 through ``clock_mux``. The domain's own tree then comes on top of the group tree's depth, so the clock tree stage feeds each multiplexer's test input from a buffer of its own on the level of the group tree that brings the capture-mode arrival of every register nearest the mean (the 1.2 ns port skew limit of capture mode); in functional mode the input is unused. Clock gates take ``scan_en`` on their ``SCE`` pin. The DDR capture flops on the falling edge may sit in a chain with rising-edge flops, because each hop between the edges then has half a period (20 ns). No chain ends on a synchronizer's first stage, so that no path to a pad starts at a flop that can be metastable in functional mode.
 
 In shift the macros are off by ``test_mode`` and the clock gate enables are overridden by ``SCE``, so paths into them are excluded in ``shift`` with that reason and a testbench assertion. The scan port registers of group k are clocked k x D after the clock edge on purpose, so the scan port registers of all four groups are listed as timing offsets with the stagger as the reason (design review, finding R12).
 

@@ -221,7 +221,7 @@ The survivors and the reasons why the pins cannot show them are as follows.
    * - ``scan_stagger``: a delay tap of group 3 stuck at 0
      - It acts only in shift, where the RTL's flops and the netlist's chains do different things, so no bench run can hold an expectation that both meet. The gate-level shift run catches the same fault in the final netlist: with the input of that delay cell tied low in a copy of the final netlist of the last clean rebuild, chains 6 and 7 read back nothing and the run fails.
    * - ``clock_mux``: the shift select of group 2 stuck at 0
-     - Group 2 then shifts on the plain clock, together with group 0. The RTL's delay cells have no delay, so every group clock is the same in simulation, and the chains still shift correctly. In a copy of the final netlist with that select tied low, the gate-level shift run passes and reports chains 4 and 5 clocked 0.00 ns after ``clk`` instead of 19.50 ns, a figure that it prints but does not compare.
+     - Group 2 then shifts on the plain clock, together with group 0. The RTL's delay cells have no delay, so every group clock is the same in simulation, and the chains still shift correctly. The gate-level shift run catches the same fault in the netlist: it compares each chain's first clock edge with its group's place in the stagger (group g at g steps of 15 delay cells, half a period later for a falling-edge first flop, within 0.5 ns), and with that select tied low (bad input ``gatesim_stagger_select``) it fails on chains 4 and 5, clocked 0.00 ns after ``clk`` against 19.50 ns. Run on the placed netlist of a clean clone of commit cac39f7: the unedited netlist passes with every chain at its expected edge, and the edited copy fails as expected.
 
 Not covered
 -----------

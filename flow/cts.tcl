@@ -261,6 +261,20 @@ estimate_parasitics -placement
 report_timing_figures 11_cts_tree
 report_insertion 11_cts_tree
 
+# the input pins of the tree buffers above a net, from its driver up to the root buffer
+proc tree_levels {net} {
+  set levels {}
+  while {1} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match clkbuf* [get_full_name [get_cells -of_objects $driver]]]} {
+      return $levels
+    }
+    set upper [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    lappend levels $upper
+    set net [get_nets -of_objects $upper]
+  }
+}
+
 # the memories' clock pins lead their group's flops by about 0.8 ns at slow (design review R6); the clock
 # gates' clones deepen the builder's macro tree to about the registers' depth, so each memory gets a buffer
 # at its clock pins, fed from the level of its tree whose arrival, with the buffer's delay, is nearest that
@@ -282,17 +296,11 @@ foreach group [array names macro_pins] {
     set net [get_nets -of_objects $pin]
     set best_net $net
     set best_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-    while {1} {
-      set driver [get_pins -of_objects $net -filter "direction == output"]
-      if {[llength $driver] != 1 || ![string match clkbuf* [get_full_name [get_cells -of_objects $driver]]]} {
-        break
-      }
-      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    foreach input [tree_levels $net] {
       set arrival [get_property $input arrival_max_rise]
-      set net [get_nets -of_objects $input]
       if {abs($arrival - $target) < $best_error} {
         set best_error [expr {abs($arrival - $target)}]
-        set best_net $net
+        set best_net [get_nets -of_objects $input]
       }
     }
     # the BIST clock pins are no register clocks to the timer, but the builder hangs them on far leaves
@@ -376,17 +384,11 @@ foreach name $inverters {
   set net [get_nets -of_objects $input]
   set best_net $net
   set best_error [expr {abs($late)}]
-  while {1} {
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || ![string match clkbuf* [get_full_name [get_cells -of_objects $driver]]]} {
-      break
-    }
-    set upper [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-    set net [get_nets -of_objects $upper]
+  foreach upper [tree_levels $net] {
     set error [expr {abs($late - ($start - [get_property $upper arrival_max_rise]))}]
     if {$error < $best_error} {
       set best_error $error
-      set best_net $net
+      set best_net [get_nets -of_objects $upper]
     }
   }
   puts [format "cts: inverter %s, falling-edge flops %.3f ns after the rising-edge ones, %.3f ns after the move" \
@@ -399,6 +401,139 @@ foreach name $inverters {
   }
 }
 puts "cts: $::inverter_moves clock inverters moved up their trees"
+
+# in capture mode each receiver domain takes its scan group's clock through the test input of its clock
+# multiplexer, which the builder hangs on a leaf of the group tree, so the domain's own tree comes on top of
+# a leaf's depth (u_rx_y's falling-edge flops 1.42 ns after the registers' mean in closing_4's tree, against
+# 1.2 ns); the test input moves to a buffer of its own, fed from the level of the group tree that brings the
+# registers' worst distance from their mean lowest, and placed beside that level's driver
+proc capture_arrivals {pins falling} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    # a register without a clock in this mode reads empty or infinite
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    # a falling-edge flop's clock pin rises on the clock's falling edge
+    if {[dict exists $falling [get_full_name $pin]]} {
+      set arrival [expr {$arrival - [get_property [lindex [get_property $pin clocks] 0] period] / 2}]
+    }
+    lappend arrivals [get_full_name $pin] $arrival
+  }
+  return $arrivals
+}
+proc capture_spread {arrivals {skip {}}} {
+  set values {}
+  dict for {name arrival} $arrivals {
+    if {![dict exists $skip $name]} {
+      lappend values $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $mean [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]]
+}
+# capture mode's clocks: the constraints cut the multiplexers' test arcs, which test mode selects
+set afe_muxes [get_cells -of_objects [get_pins $afe_clock_pins]]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en afex_clk afey_clk}]
+unset_disable_timing -from A1 -to X $afe_muxes
+estimate_parasitics -placement
+set falling [dict create]
+foreach name $inverters {
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach pin [get_fanout -from $output -endpoints_only -flat] {
+    dict set falling [get_full_name $pin] 1
+  }
+}
+set register_pins [lmap pin [get_pins -hierarchical */CLK] {expr {[get_property $pin is_register_clock] ? $pin : [continue]}}]
+set arrivals [capture_arrivals $register_pins $falling]
+lassign [capture_spread $arrivals] mean spread
+puts [format "cts: capture mode, %d registers, mean %.3f ns, worst %.3f ns from it" [dict size $arrivals] $mean $spread]
+# each domain is judged with the other receiver's registers left out, since its move cannot help them
+foreach output [get_pins $afe_clock_pins] {
+  set domain [dict create]
+  foreach pin [get_fanout -from $output -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[dict exists $arrivals $name]} {
+      dict set domain $name 1
+    }
+  }
+  set domains([get_full_name $output]) $domain
+}
+set tap_master [[ord::get_db] findMaster $cts_tree_buffer]
+set capture_taps 0
+foreach output [get_pins $afe_clock_pins] {
+  set mux [get_cells -of_objects $output]
+  set domain $domains([get_full_name $output])
+  set skip [dict create]
+  foreach other [array names domains] {
+    if {$other ne [get_full_name $output]} {
+      set skip [dict merge $skip $domains($other)]
+    }
+  }
+  # the test input is the one on a tree net
+  set input ""
+  foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match clkbuf* [get_full_name [get_cells -of_objects $driver]]]} {
+      set input $pin
+    }
+  }
+  if {$input eq "" || [dict size $domain] == 0} {
+    fail "cts: clock multiplexer [get_full_name $mux] has no test input on the tree or no registers"
+  }
+  lassign [capture_spread $arrivals $skip] mean spread
+  set start_rise [get_property $input arrival_max_rise]
+  set start_fall [get_property $input arrival_max_fall]
+  set best_net ""
+  set best_spread $spread
+  set best_shift 0.0
+  foreach upper [tree_levels [get_nets -of_objects $input]] {
+    # the buffer's own delay comes on top of the level's arrival
+    set shift_rise [expr {[get_property $upper arrival_max_rise] + $memory_buffer_delay - $start_rise}]
+    set shift_fall [expr {[get_property $upper arrival_max_fall] + $memory_buffer_delay - $start_fall}]
+    set moved [dict create]
+    dict for {name arrival} $arrivals {
+      if {[dict exists $domain $name]} {
+        set arrival [expr {$arrival + ([dict exists $falling $name] ? $shift_fall : $shift_rise)}]
+      }
+      dict set moved $name $arrival
+    }
+    lassign [capture_spread $moved $skip] moved_mean moved_spread
+    if {$moved_spread < $best_spread} {
+      set best_spread $moved_spread
+      set best_net [get_nets -of_objects $upper]
+      set best_shift $shift_rise
+      set best_driver [get_cells -of_objects $upper]
+    }
+  }
+  puts [format "cts: %s, %d registers; without the other receiver, worst distance from the mean %.3f ns, %.3f ns with the tap %.3f ns earlier" \
+    [get_full_name $mux] [dict size $domain] $spread $best_spread [expr {-$best_shift}]]
+  if {$best_net eq ""} {
+    continue
+  }
+  set name "clkbuf_capture_[incr capture_taps]"
+  set buffer [odb::dbInst_create $block $tap_master $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType CLOCK
+  set iterm [sta::sta_to_db_pin $input]
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm X] connect $branch
+  [$buffer findITerm A] connect [sta::sta_to_db_net $best_net]
+  $buffer setLocation {*}[[sta::sta_to_db_inst $best_driver] getLocation]
+  $buffer setPlacementStatus PLACED
+  # the next multiplexer is judged with this one moved
+  estimate_parasitics -placement
+  set arrivals [capture_arrivals $register_pins $falling]
+}
+lassign [capture_spread $arrivals] mean spread
+puts [format "cts: %d receiver test clocks moved up their group trees; capture mode, mean %.3f ns, worst %.3f ns from it" \
+  $capture_taps $mean $spread]
+set_disable_timing -from A1 -to X $afe_muxes
+unset_case_analysis [get_ports {scan_en afex_clk afey_clk}]
+set_case_analysis 0 [get_ports test_mode]
 join_regions
 detailed_placement -max_displacement {800 600}
 estimate_parasitics -placement

@@ -55,7 +55,12 @@ def apply(netlist_path, group_map, edit, out_path):
     kind = edit["kind"]
 
     if kind == "tie_pin":
-        if "chain" in edit:
+        if "instance" in edit:
+            target = edit["instance"]
+            if target not in netlist.cells:
+                raise NetlistError(f"no instance {target} in the netlist")
+            where = "instance"
+        elif "chain" in edit:
             flops, index = chain_flop(netlist, group_map, edit["chain"], edit["position"])
             target = flops[index]
             where = f"flop {index} of {len(flops)} on chain {edit['chain']}"

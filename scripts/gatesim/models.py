@@ -13,6 +13,9 @@ Q_DELAY_NS = 0.1
 # the stagger's delay cell at about its slow-corner delay, so that 15 cells make a step of 9.75 ns
 DELAY_CELL = "sg13g2_dlygate4sd3_1"
 DELAY_CELL_NS = 0.65
+# cells a stagger step, as the specification gives them ("Scan": scan_stagger's STEP_CELLS)
+STEP_CELLS = 15
+STEP_NS = STEP_CELLS * DELAY_CELL_NS
 
 
 def kit(path):

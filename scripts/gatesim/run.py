@@ -117,7 +117,7 @@ def simulate(check, netlist_path, work, group_map, timeout, fault, times):
     bench = BENCHES[check]
     binary = os.path.join(work, "sim.vvp")
     status, times["compile"] = command(
-        ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", work, "-I", HERE, "-s", bench, "-o", binary,
+        ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DSTAGGER_STEP_NS={models.STEP_NS:.3f}", "-I", work, "-I", HERE, "-s", bench, "-o", binary,
          os.path.join(HERE, bench + ".sv"), os.path.join(HERE, "stubs.v"), netlist_path] + model_files,
         os.path.join(work, "compile.log"), 600, "compilation")
     if status != 0 or not os.path.isfile(binary):
@@ -197,7 +197,8 @@ def main():
     summary.append("simulator: " + subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout.splitlines()[0]
                    if shutil.which("iverilog") else "simulator: iverilog missing")
     summary.append(f"cell models: kit Verilog under {models.pdk_root()}, flop outputs delayed {models.Q_DELAY_NS} ns, "
-                   f"{models.DELAY_CELL} {models.DELAY_CELL_NS} ns")
+                   f"{models.DELAY_CELL} {models.DELAY_CELL_NS} ns, stagger step {models.STEP_CELLS} cells, "
+                   f"{models.STEP_NS:.2f} ns")
     steps = [f"{step} {seconds:.1f} s" for step, seconds in times.items()]
     summary.append("times: " + ", ".join(steps + [f"total {elapsed:.1f} s"]))
     summary += figures

@@ -147,6 +147,8 @@ module shift_tb;
   integer k;
   integer j;
   integer walk;
+  real expected_delay;
+  localparam real DELAY_TOLERANCE = 0.5;
   integer cycles;
   reg [15:0] lfsr;
 
@@ -211,10 +213,21 @@ module shift_tb;
     compare(CAPTURE_BITS + longest + 8, 1);
 
     for (k = 0; k < CHAINS; k = k + 1) begin
-      $display("chain %0d: %0d flops, %0d shift cycles in the netlist, measured %0d and %0d after capture, %0d bits checked, %0d mismatches, first flop clocked %0.2f ns after clk",
+      $display("chain %0d: %0d flops, %0d shift cycles in the netlist, measured %0d and %0d after capture, %0d bits checked, %0d mismatches, first flop clocked %0.2f ns after clk (group %0d)",
                k, chain_flops(k), chain_cycles(k), measured[k], measured_after[k], checked[k], mismatches[k],
-               clocks_seen[k] ? clock_delay[k] : -1.0);
+               clocks_seen[k] ? clock_delay[k] : -1.0, chain_group(k));
       errors = errors + mismatches[k];
+    end
+    // group g shifts g stagger steps after clk, a falling-edge first flop half a period later
+    // (specification, "Scan"); the models delay only the stagger's cells, so the tolerance is small
+    for (k = 0; k < CHAINS; k = k + 1) begin
+      expected_delay = (chain_first_falling(k) ? PERIOD / 2 : 0.0) + chain_group(k) * `STAGGER_STEP_NS;
+      if (!clocks_seen[k] || clock_delay[k] < expected_delay - DELAY_TOLERANCE
+          || clock_delay[k] > expected_delay + DELAY_TOLERANCE) begin
+        errors = errors + 1;
+        $display("FAIL: chain %0d: first flop clocked %0.2f ns after clk, group %0d expects %0.2f ns",
+                 k, clocks_seen[k] ? clock_delay[k] : -1.0, chain_group(k), expected_delay);
+      end
     end
     $display("macro enables: %0d pins on %0d macros watched in test mode, %0d violations",
              MACRO_ENABLES, MACROS, enable_errors);
