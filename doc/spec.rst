@@ -581,7 +581,7 @@ Every macro keeps a 20 um halo. The macros block Metal1 to Metal4 and Metal5 car
 Power
 -----
 
-The core ring is on TopMetal1 and TopMetal2. The grid has Metal1 rails, TopMetal1 vertical straps 2.2 um wide and TopMetal2 horizontal straps 6 um wide, both at a pitch of 75.6 um. Macro grids cross each macro's Metal4 supply pins with Metal5 stripes. Metal5 carries no core strap, because a horizontal strap there would run along the rails and block their via stacks. The TopMetal2 straps were widened from 2.2 um when the shift check read 2.06% at the fast corner, since the drop rose evenly towards the core's centre, which points to the straps rather than the rails, and TopMetal2 carries no signals. The effect of the wider straps on the drop has not been measured yet. Core ``VDD`` and ``VSS`` have six pads each, spread on all sides, and the I/O supplies five pairs.
+The core ring is on TopMetal1 and TopMetal2. The grid has Metal1 rails, TopMetal1 vertical straps and TopMetal2 horizontal straps, each 2.2 um wide at a pitch of 75.6 um. Macro grids cross each macro's Metal4 supply pins with Metal5 stripes. Metal5 carries no core strap, because a horizontal strap there would run along the rails and block their via stacks. TopMetal2 straps of 6 um were tried in run ``closing_5`` against the shift check's 2.06% at the fast corner: the drop at slow rose from 1.39% to 1.92% on ``VDD`` at about the same current, and the sign-off DRC found TopVia2 width and space errors at the west edge of the core, so the straps are back at 2.2 um (runs/closure.rst, "Third round"). The shift drop at the fast corner stays open. Core ``VDD`` and ``VSS`` have six pads each, spread on all sides, and the I/O supplies five pairs.
 
 Functional IR drop
    The limit is 2% of the supply at 1.25 times the sustained four-pen workload's power. Static drop is linear in current, so this is 2% / 1.25 = 1.6% at the workload's power itself, which is the locked limit at the slow corner, 1.6% x 1.08 V = 17 mV. The chip is one level, so the whole limit belongs to its grid and no share is kept for another level.

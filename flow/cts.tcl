@@ -275,6 +275,13 @@ proc tree_levels {net} {
   }
 }
 
+# a level can take one more load only below the tree's fanout limit, which the sign-off holds every
+# clock net to (closing_5: two memory buffers on one level net gave it 9 loads against 8)
+proc has_room {pin} {
+  global cts_cluster_size
+  return [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] < $cts_cluster_size}]
+}
+
 # the memories' clock pins lead their group's flops by about 0.8 ns at slow (design review R6); the clock
 # gates' clones deepen the builder's macro tree to about the registers' depth, so each memory gets a buffer
 # at its clock pins, fed from the level of its tree whose arrival, with the buffer's delay, is nearest that
@@ -298,7 +305,7 @@ foreach group [array names macro_pins] {
     set best_error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
     foreach input [tree_levels $net] {
       set arrival [get_property $input arrival_max_rise]
-      if {abs($arrival - $target) < $best_error} {
+      if {abs($arrival - $target) < $best_error && [has_room $input]} {
         set best_error [expr {abs($arrival - $target)}]
         set best_net [get_nets -of_objects $input]
       }
@@ -386,7 +393,7 @@ foreach name $inverters {
   set best_error [expr {abs($late)}]
   foreach upper [tree_levels $net] {
     set error [expr {abs($late - ($start - [get_property $upper arrival_max_rise]))}]
-    if {$error < $best_error} {
+    if {$error < $best_error && [has_room $upper]} {
       set best_error $error
       set best_net [get_nets -of_objects $upper]
     }
@@ -501,7 +508,7 @@ foreach output [get_pins $afe_clock_pins] {
       dict set moved $name $arrival
     }
     lassign [capture_spread $moved $skip] moved_mean moved_spread
-    if {$moved_spread < $best_spread} {
+    if {$moved_spread < $best_spread && [has_room $upper]} {
       set best_spread $moved_spread
       set best_net [get_nets -of_objects $upper]
       set best_shift $shift_rise

@@ -115,7 +115,10 @@ set scan_first_stage u_stage1
 # power grid
 set rail_width 0.44
 set strap_top1 {width 2.2 pitch 75.6 offset 13.6}
-set strap_top2 {width 6.0 pitch 75.6 offset 13.6}
+# TopMetal2 straps back at 2.2 um: at 6 um (closing_5) the shift IR at slow rose from 1.39% to 1.92% on VDD
+# at about the same current (85.7 mA, was 89.0 mA), and the sign-off DRC found TopVia2 width and space
+# errors where a strap met the west edge of the core (TV2.a, TV2.b at 372, 473 um)
+set strap_top2 {width 2.2 pitch 75.6 offset 13.6}
 set ring_width 5.0
 set ring_spacing 2.0
 set ring_core_offset 4.5

@@ -54,3 +54,7 @@ closing_4_blockage,2026-12-24,b9ce6f9,global placement,,,,,,,make -k signoff in 
 grt_probe_placed,2026-12-24,cac39f7,global route,,,,1322,,,three-iteration global routes of the placed databases of closing_4 (1322 overflowed edges) and of main_cts (1212); the same order as grt_probe_channels (1116 on the tree database) though only closing_4_channels failed to converge; so three iterations do not tell a converging route from one that does not; 3 and 4 threads (record: Closure; Second round)
 closing_4,2026-12-24,cac39f7,detailed route (antenna passes),-1.010,-54.015,-0.398,0,0,991383,ECO_ROUNDS=1 make -k signoff from a clean clone beside the locked limits; placement WNS -0.089 ns; tree setup +0.033 ns and hold +0.038 ns with no miss at slow or fast; hold buffers 2.36%; first global route cleared in 7 iterations with 0 overflow (stage 646 s; WNS at global route -1.010 ns on the route estimate); detailed route 0 markers after 16 iterations; antenna 25 then 2 then 1 nets after passes 1 to 3; stopped with the session before the ECO stage; area is the tree stage's cell area; 8 threads (record: Closure; Second round)
 cts_guard,2026-12-24,uncommitted (the last run as committed after it),tree,0.033,0.000,0.038,,,991383,tree stage of closing_4's placement with the clock pin check: first with the gates dont_touch through design repair (stopped with RSZ-3006); then with the clones joined after that repair (0 joined; the check stopped the stage on the two open clock pins of clone_1_u_core.u_unmix.u_mag1_gate.u_icg and u_mag2_gate); then with the clones joined at the end of the stage; 4 and 6 threads (record: Closure; Second round)
+tap_probe,2026-12-24,a1645f1 (tree stage step alone),tree,,,,,,,"the capture test-clock tap step run alone on closing_4's tree database with placement parasitics: worst register distance from the capture-mode mean 1.487 to 1.002 ns (Y domain tap 0.771 ns earlier, X 0.125 ns); a separate capture-mode timing read 0.98 ns and no register over 1.2 ns (was 288); 4 threads (record: Closure; Third round)"
+gate_balance,2026-12-24,uncommitted (a1645f1 and a gate-balance step),global route,-1.009,-48.185,-0.392,0,,991352,closing_5's placement; clock gates with late flops moved up their group trees (49 of 360); tree setup -0.126 ns (closing_5 +0.033); global route WNS -1.009 ns and TNS -48.2 ns against closing_5's -1.010 and -46.0: the worst paths run between free flops; not adopted; 6 threads (record: Closure; Third round)
+sklansky,2026-12-24,"uncommitted (a1645f1, Sklansky adders of 24 bits and more, gate clones joined before the tree stage's hold repair)",global route,-0.928,-66.310,-0.317,0,,978613,"from synthesis: 38,838 cells (closing_5 38,610), die 2,486 um unchanged; placement WNS -0.009 ns (closing_5 -0.089); tree setup +0.075 ns, hold buffers 1.49%; global route WNS -0.928 ns, TNS -66.3 ns (closing_5 -1.010 and -46.0); worst path c4_product[1] to wr_data[30] of lane 6 with its launch clock 1.15 ns after its capture clock (a level-5 tree buffer 630 um from its loads, 0.74 ns on the leaf); 6 threads (record: Closure; Third round)"
+tree_centre,2026-12-24,uncommitted (sklansky and tree buffers over a macro moved to their loads' centre),global route (stopped),,,,,,979312,"sklansky's placement; 174 tree buffers over a macro moved to their loads' centre before legalization; tree setup +0.081 ns, hold buffers 1.56%; the first global route ran four rounds of extra iterations with clock NDRs disabled (unmix gated-tree roots) and was stopped as not converging after 23 minutes; 6 threads (record: Closure; Third round)"
