@@ -322,7 +322,7 @@ Hand-off documents
 Open items
 ----------
 
-The design is not signed off. ``signoff/pending`` lists every open miss of the sign-off run with its figure and cause. Those that bear on integration, as of run ``closing_3_eco1`` and its final layout checks:
+The design is not signed off. ``signoff/pending`` lists every open miss of the sign-off run with its figure and cause. Those that bear on integration, as of run ``closing_5`` and its final layout checks:
 
 .. list-table::
    :header-rows: 1
@@ -332,19 +332,22 @@ The design is not signed off. ``signoff/pending`` lists every open miss of the s
      - Figure
      - Bearing on integration
    * - Functional setup at the slow corner
-     - -0.386 ns on 32 endpoints
+     - -0.303 ns on 31 endpoints
      - 136 MHz is not met at 1.08 V and 125 C. Typical and fast pass.
    * - Functional hold
-     - -0.073 ns at slow, -0.040 ns at fast, at 2 and 5 write data pins of the accumulator macros
-     - A write to these macros can take the next cycle's data bit, so accumulation is not assured until hold is met.
-   * - Memory BIST clock slew and AMP output load
-     - 18 slew and 15 capacitance misses at slow
+     - -0.009 ns at typical and -0.050 ns at fast, at the data inputs of an AMP macro (``g_amp[0]`` ``A_DIN[49]``)
+     - A write to that macro can take the next cycle's data bit, so unmixing is not assured until hold is met.
+   * - AMP address slew and one tree net's fanout
+     - 17 slew misses at slow (0.652 ns against 0.595 ns); one tree net with 9 loads against 8
      - Outside the Liberty limits, so the macro timing at those pins is extrapolated.
-   * - Clock slew and capture port skew
-     - 261.5 ps at typical on 19 receiver flops; 1.447 ns in capture
-     - The capture strobe of those port registers lies outside the tester budget of 1.2 ns.
-   * - Shift IR at the fast corner
-     - 2.02% on VDD, 2.06% on VSS against 2%
+   * - Clock slew
+     - 171.2 ps at typical on one flop
+     - Outside the 150 ps limit; port skew passes in every mode (worst 0.898 ns).
+   * - DRC
+     - 3 TopVia2 markers at the west core edge
+     - The GDS is not clean for tape-out.
+   * - Shift IR
+     - 2.37% on VDD, 2.08% on VSS at the fast corner against 2% (slow 1.92% and 1.70%)
      - The stagger step shrinks at the fast corner, so three groups switch in one 10 ns window.
 
-In the same run scan shift meets setup and hold at every corner, and the functional IR drop passes. The shift IR activity is an estimate, not a simulation of scan patterns.
+In the same run scan shift and capture meet setup and hold at every corner, and the functional IR drop passes. The shift IR activity is an estimate, not a simulation of scan patterns.

@@ -402,7 +402,7 @@ Closing run of the second round
    passes on its placement and on ``main_cts``).
 
    The congestion map of the global route, with the guide coverage over the ACC row crossings
-   (``runs/closing_4_congestion.png``)::
+   (``runs/closing_4_congestion.png``, replaced by that of ``closing_5``)::
 
       congestion: row window nets tracks use_pct
       congestion: row 0 at y 492 west_strip (x 380 to 420) 36 126 28.6
@@ -425,22 +425,184 @@ Closing run of the second round
       congestion: picture build/flow/12_grt_congestion.png
 
 
+Third round
+-----------
+
+The tree and global route of ``closing_4`` and the trials below gave the causes of this round. The fixes
+that were judged are in commit a1645f1, whose clean-clone run is ``closing_5``; the others are trials
+for the next closing run.
+
+Capture port skew
+   In capture mode each receiver domain takes its scan group's clock through the test input of its clock
+   multiplexer, and the builder hangs that input on a leaf of the group tree: ``u_afey_clock.u_mux/A1`` sat
+   on ``clknet_leaf_23`` of group 1's tree at 2.931 ns, and the domain's own tree, 1.1 to 1.6 ns deep,
+   came on top. Timed in capture mode on ``closing_4``'s tree database (placement parasitics), the worst
+   register was ``u_rx_y.data_fall`` at 4.79 ns against a mean of 3.37 ns, and 288 registers lay more than
+   1.2 ns from the mean, all of ``u_fifo_y`` and ``u_rx_y``. The falling-edge inverter fix of the second
+   round balanced the falling-edge flops against the rising-edge ones of their domain, not the domain
+   against the rest.
+
+   The tree stage now times capture mode in its own session (test mode set, the AFE clocks held low, and
+   the multiplexers' test arcs, which the constraints cut, restored for that step), and gives each
+   multiplexer's test input a ``sg13g2_buf_8`` of its own, fed from the level of the group tree that brings
+   every register's distance from the mean lowest, with the other receiver's registers left out of the
+   judgement of each. On ``closing_4``'s tree database this took the worst distance from 1.52 to 0.92 ns
+   for the Y domain (tap 0.77 ns earlier) and from 0.98 to 0.93 ns for the X domain (0.13 ns earlier), and
+   1.49 to 1.00 ns over all registers; a separate capture-mode timing of the result read 0.98 ns
+   (``u_rx_y.data_fall`` at 4.26 ns against 3.28 ns). ``closing_5``'s tree stage gave the same step,
+   1.48 to 1.00 ns.
+
+   In shift mode the receivers' flops move the same 0.1 to 0.8 ns towards their group's other flops. The
+   tree stage's hold repair times functional mode only, so the shift-mode hold of the chain hops at the
+   domains' ends is left to the ECO stage, which repairs hold in all three modes.
+
+Stagger select mutant
+   The mutant ``clock_mux``: shift select of group 2 stuck at 0 survived the standard draw, and the
+   gate-level shift run passed on a netlist with that fault, since group 2 then shifts with group 0 and
+   every chain still shifts correctly. The run now compares each chain's first clock edge with its group's
+   place in the stagger (group g at g steps of 15 delay cells, half a period later for a falling-edge first
+   flop, within 0.5 ns) and fails otherwise. On the placed netlist of a clean clone of cac39f7 the unedited
+   netlist passed with chains at 0, 9.75, 19.5 and 29.25 ns (20 ns later for the two chains whose first flop
+   shifts on the falling edge), and the bad input ``gatesim_stagger_select`` failed with chain 4 first
+   clocked at 0.00 ns against 19.50 ns.
+
+Setup at global route
+   The worst path at ``closing_5``'s global route is again lane 6's accumulator add, ``g_lane[6].u_acc.rd_data[0]``
+   to ``g_lane[6].u_lane.wr_data[31]``, -1.010 ns (route estimate)::
+
+      0.495    3.921 ^ u_core.g_lane[6].u_acc.rd_data[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+      ...
+      0.074   10.819 ^ u_core.g_lane[6].u_lane.wr_data[31]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+
+   Its data path is 6.9 ns from the clock pin, 30 gates, most of them ``sg13g2_nand3_1`` of the carry
+   network, against the 7.35 ns period: with no skew at all it would still miss by about 0.6 ns. The
+   requirements name this add on registered read data as a one-cycle risk. Synthesis builds every adder
+   with Yosys's default Brent-Kung carry network. Three attempts followed, each a trial from the placement
+   or synthesis of ``closing_5``'s commit, 6 threads:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - trial
+        - change
+        - result
+      * - ``gate_balance``
+        - clock gates whose flops come late move up their group tree (49 of 360 moved; worst gate 0.90 to
+          0.37 ns after its group's mean, expected)
+        - tree setup -0.126 ns (was +0.033), global route WNS -1.009 ns and TNS -48.2 ns (were -1.010 and
+          -46.0): the worst paths are between free flops, so this did not help; not adopted
+      * - ``sklansky``
+        - adders of 24 bits and more as Sklansky prefix trees; gate clones joined before the tree stage's hold
+          repair
+        - on the synthesized netlist (ideal clocks, no wires) the accumulator's slack rose from 1.80 to
+          2.27 ns and the phase adders' from 2.85 to 3.09 ns, for 1,066 um2 more cells (38,838 cells, die
+          unchanged at 2,486 um); Kogge-Stone gave 2.58 and 3.34 ns but 9,882 um2 more, which grew the die
+          to 2,490 um, past the locked outline, and Han-Carlson 2.16 and 2.81 ns. Placement WNS -0.009 ns
+          (was -0.089), tree setup +0.075 ns, hold buffers 1.49%; global route WNS -0.928 ns, but TNS
+          -66.3 ns (was -46.0). The worst path moved to ``c4_product[1]`` to ``wr_data[30]`` of lane 6, whose
+          launch clock came 1.15 ns after its capture clock: the level-5 buffer ``clkbuf_5_0_0`` of its
+          branch stood at (748, 1198) um, above lane 2's ACC row, 630 um from its loads below lane 4's row,
+          and the leaf behind it took 0.743 ns on the route estimate
+      * - ``tree_centre``
+        - as ``sklansky``, and tree buffers over a macro go to their loads' centre before legalization
+        - 174 tree buffers moved; tree setup +0.081 ns, hold buffers 1.56%. The first global route ran
+          four rounds of extra iterations, disabling the clock NDR on gated-tree roots of the unmixer, and
+          was stopped after 23 minutes as not converging; not adopted
+
+   The prefix adders take about a tenth of the miss off the adder, and the rest is the tree's skew on routed
+   wires: the builder times its branches on placement estimates, and branches whose buffers legalization
+   left across a macro row from their loads grow by up to 0.7 ns when routed. Neither trial was adopted,
+   since neither cleared global route's setup and the second did not route; the skew of tree branches over
+   the ACC rows stays the open cause of the func setup class (``signoff/pending``).
+
+TopMetal2 straps
+   The 6 um TopMetal2 straps of the second round did not lower the shift drop. At slow the busiest window
+   of ``closing_5`` drew 85.7 mA and read 1.92% on ``VDD`` and 1.70% on ``VSS``, where ``closing_3_eco1``
+   read 1.39% and 1.50% at 89.0 mA with 2.2 um straps; at fast it read 2.37% and 2.08% (was 2.02% and
+   2.06%). The sign-off DRC found TopVia2 width (2) and space (1) errors at (372, 473) um, where a strap met
+   the west edge of the core. The straps are back at 2.2 um (commit f36f9b0, not yet run), and the shift
+   drop at the fast corner stays open.
+
+Tree fanout
+   ``clkbuf_2_0_0`` of group 3's tree drove 9 loads against the limit of 8: two memory clock buffers,
+   which take their level by arrival alone, joined it after the split of nets over the limit. A memory
+   buffer, a falling-edge inverter or a receiver test clock now joins a level only where that level has
+   fewer than 8 loads (commit f36f9b0, not yet run).
+
+Closing run of the third round
+   ``closing_5`` is ``ECO_ROUNDS=1 make -k signoff THREADS=8`` in a clean clone of a1645f1 beside the
+   locked limits, 05:30 to 10:32 (``runs/release_1_0.rst`` has the stage times). The ECO stage was held to
+   one round for the session's time.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - stage
+        - ``closing_4``
+        - ``closing_5``
+      * - placement, setup WNS
+        - -0.089 ns
+        - -0.089 ns
+      * - tree, setup / hold
+        - +0.033 / +0.038 ns
+        - +0.033 / +0.038 ns; capture-mode worst distance from the mean 1.48 to 1.00 ns
+      * - global route, WNS (route estimate)
+        - -1.010 ns
+        - -1.010 ns, TNS -46.0 ns, 0 overflow
+      * - detailed route
+        - 0 markers; antenna 25, 2, 1
+        - 0 markers; antenna 0 after 4 passes
+      * - routed, before the ECO stage (func slow)
+        - not reached
+        - setup -0.423 ns, hold -0.210 ns; shift and capture hold -0.457 and -0.451 ns
+      * - after one ECO round (its own views)
+        - not reached
+        - func slow setup -0.309 ns, hold +0.003 ns; func fast hold -0.066 ns; shift and capture hold met
+          (630 hold chains, 89 cells resized)
+      * - sign-off
+        - not reached
+        - SIGNOFF FAIL, 25 passed; drc, clocks, electrical failed, slack open
+
+   Against ``closing_3_eco1``: the capture port skew passes (worst port skew 0.898 ns over all modes, was
+   1.447 ns in capture), the AMP output loads pass (15 pins over before), clock slew fell from 261.5 ps on
+   19 pins to 171.2 ps on one, func slow setup from -0.386 to -0.303 ns, func slow hold from -0.073 ns to
+   +0.040 ns, and the hold-buffer share from 3.42% to 3.29%. New misses: one tree net at fanout 9, three
+   TopVia2 DRC markers, and 17 AMP address pin slews in place of 18 memory BIST clock slews.
+
+   The congestion map of ``closing_5``'s global route, with the guide coverage over the ACC row crossings
+   (``runs/closing_5_congestion.png``, generated by the global-route stage's ``flow/congestion.py``)::
+
+      congestion: row window nets tracks use_pct
+      congestion: row 0 at y 492 west_strip (x 380 to 420) 38 126 30.2
+      congestion: row 0 at y 492 west_macro (x 420 to 1123) 13 0 -
+      congestion: row 0 at y 492 centre_gap (x 1123 to 1401) 387 867 44.7
+      congestion: row 0 at y 492 east_macro (x 1401 to 2103) 20 0 -
+      congestion: row 1 at y 859 west_strip (x 380 to 420) 66 126 52.4
+      congestion: row 1 at y 859 west_macro (x 420 to 1123) 15 0 -
+      congestion: row 1 at y 859 centre_gap (x 1123 to 1401) 464 867 53.5
+      congestion: row 1 at y 859 east_macro (x 1401 to 2103) 19 0 -
+      congestion: row 2 at y 1108 west_strip (x 380 to 420) 83 126 65.9
+      congestion: row 2 at y 1108 west_macro (x 420 to 1123) 11 0 -
+      congestion: row 2 at y 1108 centre_gap (x 1123 to 1401) 402 867 46.4
+      congestion: row 2 at y 1108 east_macro (x 1401 to 2103) 14 0 -
+      congestion: row 3 at y 1475 west_strip (x 380 to 420) 111 126 88.1
+      congestion: row 3 at y 1475 west_macro (x 420 to 1123) 18 0 -
+      congestion: row 3 at y 1475 centre_gap (x 1123 to 1401) 461 867 53.2
+      congestion: row 3 at y 1475 east_macro (x 1401 to 2103) 19 0 -
+      congestion: guide coverage over the free tracks of all layers by core gcell, median 27%, 99th percentile 104%, max 147% (guides overstate the wiring, so these are relative figures)
+      congestion: picture build/flow/12_grt_congestion.png
+
+
 Not done
 --------
 
-- No sign-off exists of the second round's flow. ``closing_4`` was stopped with the session in its
-  detailed route, so every class stays in the pending list with its ``closing_3_eco1`` figure, and the
-  second round's fixes stand only on the tree, global route and detailed route figures above.
-- The ECO stage ran no round on ``closing_4``; its one-round setting was for the session's time.
-- The capture-mode port skew was judged only on placement parasitics: the receivers' falling-edge flops
-  came to 1.00 ns over the mean in trial ``exp`` against 1.2 ns, a margin that routing may take.
-  Moving the receivers' test clock tap up the group tree would add margin, but in shift mode it would move
-  the receivers' flops against their chain neighbours, whose hold the flow does not repair there, so it
-  was not done.
-- The group trees are balanced by level count. Branches that still arrive late, 0.77 ns against the
-  worst path at global route, are the next cause to take on for setup.
-- Setup repair on global-route parasitics was tried twice and left out, as above.
-- Clock gate clones on trunk nets see up to 0.445 ns of clock slew at slow on placement parasitics
-  (trial ``exp``); the leaf buffers that trunk-hung flops get are not given to gates.
+- No SIGNOFF PASS: ``closing_5`` leaves func setup (-0.303 ns), func hold (-0.050 ns fast), one clock slew,
+  17 memory input slews, one fanout, three DRC markers and the shift drop at fast open (``signoff/pending``).
+- The ECO stage ran one round on ``closing_5``; more rounds were not run for the session's time.
+- Func setup: three attempts (prefix adders, gate balancing, tree buffers at their loads' centre) left it
+  open; the skew of tree branches over the ACC rows on routed wires is the cause still to fix, for example
+  by sizing or rebalancing the tree on global-route parasitics.
+- The TopMetal2 width and the fanout guard are committed after ``closing_5`` and have no full run.
 - The reset trees' upper levels still cross the AMP channels; building them along the centre gap was not
   tried.
+- Clock gate clones on trunk nets were not given leaf buffers.
