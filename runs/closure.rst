@@ -527,7 +527,9 @@ Tree fanout
    ``clkbuf_2_0_0`` of group 3's tree drove 9 loads against the limit of 8: two memory clock buffers,
    which take their level by arrival alone, joined it after the split of nets over the limit. A memory
    buffer, a falling-edge inverter or a receiver test clock now joins a level only where that level has
-   fewer than 8 loads (commit f36f9b0, not yet run).
+   fewer than 8 loads (commit f36f9b0). Trial ``fanout_guard`` ran f36f9b0 from synthesis through the tree
+   stage (6 threads): no clock net over 8 loads, the same tree setup and hold as ``closing_5``, and 0.99 ns
+   as the worst capture-mode distance from the mean. It has no route or sign-off yet.
 
 Closing run of the third round
    ``closing_5`` is ``ECO_ROUNDS=1 make -k signoff THREADS=8`` in a clean clone of a1645f1 beside the

@@ -59,3 +59,4 @@ gate_balance,2026-12-24,uncommitted (a1645f1 and a gate-balance step),global rou
 sklansky,2026-12-24,"uncommitted (a1645f1, Sklansky adders of 24 bits and more, gate clones joined before the tree stage's hold repair)",global route,-0.928,-66.310,-0.317,0,,978613,"from synthesis: 38,838 cells (closing_5 38,610), die 2,486 um unchanged; placement WNS -0.009 ns (closing_5 -0.089); tree setup +0.075 ns, hold buffers 1.49%; global route WNS -0.928 ns, TNS -66.3 ns (closing_5 -1.010 and -46.0); worst path c4_product[1] to wr_data[30] of lane 6 with its launch clock 1.15 ns after its capture clock (a level-5 tree buffer 630 um from its loads, 0.74 ns on the leaf); 6 threads (record: Closure; Third round)"
 tree_centre,2026-12-24,uncommitted (sklansky and tree buffers over a macro moved to their loads' centre),global route (stopped),,,,,,979312,"sklansky's placement; 174 tree buffers over a macro moved to their loads' centre before legalization; tree setup +0.081 ns, hold buffers 1.56%; the first global route ran four rounds of extra iterations with clock NDRs disabled (unmix gated-tree roots) and was stopped as not converging after 23 minutes; 6 threads (record: Closure; Third round)"
 closing_5,2026-12-24,a1645f1,sign-off,-0.303,-3.204,-0.050,0,3,1008244,"ECO_ROUNDS=1 make -k signoff THREADS=8 in a clean clone beside the locked limits, 05:30 to 10:32; placement WNS -0.089 ns; tree setup +0.033 ns; capture-mode worst distance from the mean 1.48 to 1.00 ns at the tree stage; global route WNS -1.010 ns, 0 overflow; detailed route 0 markers, antenna 0 after 4 passes; routed before ECO func slow -0.423 ns; one ECO round (630 hold chains, 89 resized) to -0.309 ns; SIGNOFF FAIL, 25 passed, drc (3 TopVia2 markers), clocks (slew 171.2 ps), electrical (17 slew, 1 fanout) failed, slack open; port skew passes (0.898 ns); IR func 0.93%; shift IR slow 1.92/1.70%, fast 2.37/2.08% (VDD/VSS); hold buffers 3.29%; handoff-check 19 of 19; release run SIGNOFF FAIL (record, drc, slack, clocks, electrical); 8 threads (record: Closure; Third round)"
+fanout_guard,2026-12-24,f36f9b0,tree,0.033,0.000,0.038,,,991907,from synthesis in a clean copy of f36f9b0 through the tree stage: no clock net over 8 loads (closing_5's tree had one with 9); capture-mode worst distance from the mean 0.99 ns; tree setup +0.033 ns and hold +0.038 ns as in closing_5; hold buffers 2.41%; TopMetal2 straps at 2.2 um; 6 threads (record: Closure; Third round)
