@@ -7,6 +7,14 @@ set eco_modes {func shift capture}
 set eco_corners {slow fast}
 # the views list setup slack up to this much, and an endpoint that they leave out has at least this room
 set setup_window 4.0
+# memory inputs are listed from this share of their slew limit: the sign-off's extraction read an AMP data
+# pin at 0.6234 ns where this stage's read 0.5744 ns (closing_6), 8.5% more
+set macro_slew_share 0.9
+# register clock pins are listed from this slew at the slow corner: the sign-off holds them to 150 ps at the
+# typical corner, and the slow corner read the one pin over it 16% slower (182.5 against 157.6 ps, closing_6),
+# so 150 ps there is 173 ps here; the receivers' pins just under it stay on their leaves, since a buffer would
+# move their capture against the AFE's input budget
+set clock_slew_bar 0.173
 
 # extraction and timing views run in sessions of their own: extraction drops the router's patches from the
 # database it runs on, and sign-off times one mode at one corner per session
@@ -75,6 +83,44 @@ if {[info exists ::env(ECO_STEP)]} {
       }
       set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
       puts $channel [list $kind $name $limit $value [get_full_name $net] $class $load $driver_slew]
+    }
+  }
+
+  # memory inputs near their slew limit, listed as slew misses against the share of the limit, and register
+  # clock pins over the bar, at the slow corner
+  if {$corner eq "slow"} {
+    set limit 1e9
+    foreach lib $macro_libs {
+      set file [open $lib]
+      foreach {- value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} [read $file]] {
+        set limit [expr {min($limit, $value)}]
+      }
+      close $file
+    }
+    set_max_transition [expr {$macro_slew_share * $limit}] [current_design]
+    tee -variable text -quiet "report_check_types -max_slew -violators -no_line_splits -digits 4"
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> name share value]} {
+        continue
+      }
+      set pin [get_pins $name]
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {![[[$db_pin getInst] getMaster] isBlock] || ![$db_pin isInputSignal] || [sta::is_clock $pin]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver_slew 0.0
+      foreach driver [sta::net_driver_pins $net] {
+        set driver_slew [get_property $driver slew_max]
+      }
+      set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+      puts $channel [list slew $name $share $value [get_full_name $net] signal $load $driver_slew]
+    }
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $clock_slew_bar} {
+        puts $channel [list clock_slew [get_full_name $pin] $slew [get_full_name [get_nets -of_objects $pin]]]
+      }
     }
   }
 
@@ -173,8 +219,9 @@ proc extract {odb spef} {
 
 # hold needs and setup room by pin and corner, electrical misses on signal nets, and each view's figures
 proc collect_misses {tag} {
-  global eco_modes eco_corners eco_dir flow_dir hold_margin hold_need setup_room drive_misses
+  global eco_modes eco_corners eco_dir flow_dir hold_margin hold_need setup_room drive_misses clock_slews
   set ::setup_sizes {}
+  set clock_slews [dict create]
   set hold_need [dict create]
   set setup_room [dict create]
   set drive_misses {}
@@ -190,6 +237,8 @@ proc collect_misses {tag} {
           if {![dict exists $hold_need $pin $corner] || $need > [dict get $hold_need $pin $corner]} {
             dict set hold_need $pin $corner $need
           }
+        } elseif {$kind eq "clock_slew"} {
+          dict set clock_slews [lindex $line 3] $pin $value
         } elseif {$kind eq "size"} {
           lappend ::setup_sizes [list $pin $value]
         } elseif {$kind eq "setup"} {
@@ -401,6 +450,7 @@ foreach cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
 }
 set drive_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set load_buffer sg13g2_buf_4
+set clock_slew_buffer sg13g2_buf_8
 
 # delay chains of up to four cells, shortest first; the hold gain is the faster edge at a light load, each cell
 # driving the next or the capture pin beside it, and the setup cost the slower edge at a slower input and a
@@ -580,7 +630,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict incr counts [lindex $fix 0]
   }
   puts "eco round $round: [llength $holds] hold chains, electrical fixes [expr {[dict size $counts] ? $counts : {none}}], left [expr {[dict size $left] ? $left : {none}}]"
-  if {[llength $holds] == 0 && [llength $electrical] == 0 && [llength $setup_sizes] == 0} {
+  puts "eco round $round: [dict size $clock_slews] clock nets with register clock pins over [format %.3f $clock_slew_bar] ns at slow"
+  if {[llength $holds] == 0 && [llength $electrical] == 0 && [llength $setup_sizes] == 0 && [dict size $clock_slews] == 0} {
     break
   }
   set changed_any 1
@@ -671,6 +722,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       load {
         buffer_groups [list $miss_loads($key)] load
       }
+    }
+  }
+
+  # register clock pins over the bar: a clock buffer beside each group of them takes them off the long leaf wire
+  dict for {net_name pins} $clock_slews {
+    set iterms [lmap name [dict keys $pins] {sta::sta_to_db_pin [get_pins $name]}]
+    foreach group [group_loads $iterms] {
+      add_buffer clock [pin_name [lindex $group 0]] [centroid $group] -buffer_cell $clock_slew_buffer \
+        -load_pins [lmap iterm $group {pin_name $iterm}]
     }
   }
 
