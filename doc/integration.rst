@@ -322,7 +322,7 @@ Hand-off documents
 Open items
 ----------
 
-The design is not signed off. ``signoff/pending`` lists every open miss of the sign-off run with its figure and cause. Those that bear on integration, as of run ``closing_5`` and its final layout checks:
+The design is not signed off. ``signoff/pending`` lists every open miss of the sign-off run with its figure and cause. Those that bear on integration, as of run ``closing_6`` and its final layout checks:
 
 .. list-table::
    :header-rows: 1
@@ -332,22 +332,20 @@ The design is not signed off. ``signoff/pending`` lists every open miss of the s
      - Figure
      - Bearing on integration
    * - Functional setup at the slow corner
-     - -0.303 ns on 31 endpoints
+     - -0.340 ns on 27 endpoints
      - 136 MHz is not met at 1.08 V and 125 C. Typical and fast pass.
-   * - Functional hold
-     - -0.009 ns at typical and -0.050 ns at fast, at the data inputs of an AMP macro (``g_amp[0]`` ``A_DIN[49]``)
-     - A write to that macro can take the next cycle's data bit, so unmixing is not assured until hold is met.
-   * - AMP address slew and one tree net's fanout
-     - 17 slew misses at slow (0.652 ns against 0.595 ns); one tree net with 9 loads against 8
+   * - Shift and capture hold at the slow corner
+     - -0.033 ns (shift) and -0.026 ns (capture) on one scan input of the unmixer (``u_unmix.mag1_pen[0]``)
+     - A scan shift at 1.08 V and 125 C can take the wrong bit into that flop; typical and fast pass, and
+       functional hold is met at every corner.
+   * - Memory input slew
+     - 20 misses at slow, worst 0.6234 ns against 0.5952 ns at ``g_amp[0]`` ``A_BIST_DIN[46]``
      - Outside the Liberty limits, so the macro timing at those pins is extrapolated.
    * - Clock slew
-     - 171.2 ps at typical on one flop
-     - Outside the 150 ps limit; port skew passes in every mode (worst 0.898 ns).
-   * - DRC
-     - 3 TopVia2 markers at the west core edge
-     - The GDS is not clean for tape-out.
+     - 157.6 ps at typical on one flop
+     - Outside the 150 ps limit; port skew passes in every mode (worst 0.967 ns).
    * - Shift IR
-     - 2.37% on VDD, 2.08% on VSS at the fast corner against 2% (slow 1.92% and 1.70%)
+     - 2.39% on VDD, 2.21% on VSS at the fast corner against 2% (slow 1.81% and 1.81%)
      - The stagger step shrinks at the fast corner, so three groups switch in one 10 ns window.
 
-In the same run scan shift and capture meet setup and hold at every corner, and the functional IR drop passes. The shift IR activity is an estimate, not a simulation of scan patterns.
+In the same run functional hold, scan shift and capture setup, the functional IR drop and the kit's DRC (0 markers) pass. The shift IR activity is an estimate, not a simulation of scan patterns.

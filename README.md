@@ -2,46 +2,46 @@
 
 Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built in IHP SG13G2. Two receivers take the 12-bit DDR samples of an X and a Y analog front end (AFE), an eight-lane correlator on eight two-port SRAMs correlates every sample with the references of four pen slots, an unmixer separates simultaneous pens with the host's inverse Gram matrix, and peak and track units report each pen's position to 1/256 of a loop pitch over SPI. The chip has memory BIST on its 11 SRAMs and full scan with staggered shift clocks, in a 74-pad ring. It is implemented flat as one level, `wapiti` (top module `wapiti_chip`).
 
-![Floorplan of run closing_5: macros with their halos, the keep-out (hatched), the placement regions and the TopMetal power grid](runs/floorplan_layout.png)
+![Floorplan of run closing_6: macros with their halos, the keep-out (hatched), the placement regions and the TopMetal power grid](runs/floorplan_layout.png)
 
 ## Targets and results
 
-Nothing is signed off. The figures come from run `closing_5`: one uninterrupted `ECO_ROUNDS=1 make -k signoff THREADS=8` in a clean clone of commit a1645f1 beside the locked limits (05:30 to 10:32, one ECO round for the session's time). Its sign-off gave SIGNOFF FAIL with 25 checks passed and the lock compared; drc, clocks and electrical fail, and slack is open under its pending rows. `signoff run --release` on the same build gave SIGNOFF FAIL too (`runs/release_1_0.rst`). Every miss is in `signoff/pending`; `runs/closure.rst` ("Third round") gives the causes, and `runs/runs.csv` every run. Later commits change the flow without a run yet ("State").
+Nothing is signed off. The figures come from run `closing_6`: one uninterrupted `ECO_ROUNDS=1 make -k signoff THREADS=12` in a clean clone of commit 6f4392a beside the locked limits (12:27 to 16:03, one ECO round). Its sign-off gave SIGNOFF FAIL with 25 checks passed and the lock compared; drc and electrical fail (drc only on its stale pending row: the kit's deck found no marker), and slack and clocks are open under their pending rows. `signoff run --release` on the same build gave SIGNOFF FAIL too (`runs/release_1_0.rst`). Every miss is in `signoff/pending`; `runs/closure.rst` ("Fourth round") gives the causes, and `runs/runs.csv` every run. Later commits change the ECO stage without a clean-clone run yet ("State").
 
-| target | specification | measured (`closing_5`) | source |
+| target | specification | measured (`closing_6`) | source |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns setup uncertainty | 7.35 ns (136 MHz), setup slack >= 0 in every mode | func **-0.303 ns** slow (31 of 17,333 endpoints, 3.204 ns in all), +2.643 ns typical, +4.226 ns fast; shift +5.358 / +12.968 / +7.088 ns; capture +9.826 / +9.877 / +9.877 ns; recovery and removal met | sign-off slack |
-| hold, every mode, slow / typical / fast | >= 0 | func +0.040 / **-0.009** (1 endpoint) / **-0.050** ns (2); shift +0.054 / +0.075 / +0.062 ns; capture +0.054 / +0.075 / +0.058 ns | sign-off slack |
-| hold buffers | under 8% of cell area | 3.29% (2,105 cells, 33,194 of 1,008,244 um2) | `make final-hold-share` |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns setup uncertainty | 7.35 ns (136 MHz), setup slack >= 0 in every mode | func **-0.340 ns** slow (27 of 17,333 endpoints, 3.597 ns in all), +2.621 ns typical, +4.210 ns fast; shift +5.524 / +12.964 / +7.087 ns; capture +9.785 / +9.856 / +9.866 ns; recovery and removal met | sign-off slack |
+| hold, every mode, slow / typical / fast | >= 0 | func +0.063 / +0.122 / +0.045 ns; shift **-0.033** (1 endpoint) / +0.030 / +0.062 ns; capture **-0.026** (1 endpoint) / +0.036 / +0.063 ns | sign-off slack |
+| hold buffers | under 8% of cell area | 3.28% (2,097 cells, 33,049 of 1,007,778 um2) | `make final-hold-share` |
 | size | about 38,500 logic cells at 4 pen slots (the requirements' 32,000 is an estimate) | 38,521 logic cells at 4 pen slots | sign-off size, `runs/trial_synthesis.rst` |
 | memories | 11 SRAMs | 11 (8 ACC, 2 AMP, 1 CFG) | sign-off macros |
-| utilization | 52% | 52.4% (66.5% with cells added by placement, tree, repair and ECO) | `scripts/check_floorplan.py` on `final.def` |
+| utilization | 52% | 52.4% (66.4% with cells added by placement, tree, repair and ECO) | `scripts/check_floorplan.py` on `final.def` |
 | die and core | from 52% utilization; die at most 6,190,000 um2 (locked goal) | die 2,486 um square (6,180,196 um2), core 1,723.68 um square at (380.16, 381.78) | floorplan, sign-off lock and goals |
 | pads | 74: N 18, E 20, S 19, W 17 | 74, every port on its side and in order (`doc/pinout.rst`) | `make final-pinout` |
 | scan groups | each 20 to 30% of the scan flops | 24.7, 26.2, 25.2, 23.8% of 7,856 (`doc/stagger_groups.rst`) | stitching, own floorplan check |
 | global route | no overflow | 0 after the first route and after each incremental route | flow `12_grt` |
 | routing, DRC of the router | no marker | 0 | sign-off routing |
 | antenna | no violation | 0 | sign-off antenna |
-| DRC (kit deck) | no marker | **3**: TopVia2 width (2) and space (1) at (372, 473) um, where a 6 um TopMetal2 strap met the core edge | sign-off drc |
+| DRC (kit deck with its extra rules) | no marker | 0 | sign-off drc |
 | LVS | clean | 25 of 25 items passed | sign-off lvs |
-| electrical | within Liberty limits | **17 slew** (AMP address pins, 0.652 ns against 0.595 ns), 0 capacitance, **1 fanout** (a tree level net with 9 loads against 8) | sign-off electrical |
-| clocks | slew 150 ps, port skew 1.2 ns | **171.2 ps** on 1 flop at typical; port skew passes in every mode (worst 0.898 ns) | sign-off clocks |
-| IR drop, functional | 1.6% at the workload's power | 0.93% (10.0 mV) at 61.7 mW | sign-off ir, power |
-| IR drop, shift | 2% per core rail at 1.25 x the busiest 10 ns window, slow and fast | slow 1.92% VDD, 1.70% VSS; fast **2.37% VDD, 2.08% VSS** (three groups in one window; `doc/ir.rst`) | `make final-shift-ir` |
+| electrical | within Liberty limits | **20 slew** (memory inputs, worst AMP `A_BIST_DIN[46]` at 0.6234 ns against 0.5952 ns), 0 capacitance, 0 fanout | sign-off electrical |
+| clocks | slew 150 ps, port skew 1.2 ns | **157.6 ps** on 1 flop at typical; port skew passes in every mode (worst 0.967 ns) | sign-off clocks |
+| IR drop, functional | 1.6% at the workload's power | 1.00% (10.8 mV) at 61.6 mW | sign-off ir, power |
+| IR drop, shift | 2% per core rail at 1.25 x the busiest 10 ns window, slow and fast | slow 1.81% VDD, 1.81% VSS; fast **2.39% VDD, 2.21% VSS** (three groups in one window; `doc/ir.rst`) | `make final-shift-ir` |
 | throughput (locked goals) | busy >= 72%, 0 dropped samples, <= 32 cycles per unmixed line | 73.5%, 0, 32 | sign-off bench, goals |
 | coverage | 90% of lines and branches | 98.7% and 96.6% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | sign-off mutants |
 | final netlist | bench passes from random starts; shift, BIST and four-state reset pass | all pass; the shift run also compares each chain's first clock edge with its stagger group | sign-off gatesim, `make gatesim-shift`, `make gatesim-bist`, `make gatesim-xreset` |
 | logic equivalence | final netlist equal to synthesis and RTL | equal | sign-off equiv, rtl |
-| hand-off views | read back by their tools | 19 of 19 items | `make handoff-check` on `closing_5` |
+| hand-off views | read back by their tools | 19 of 19 items | `make handoff-check` on `closing_6` |
 
 ## State
 
-Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model, the RTL of every unit at full size, the constraints for `func`, `shift` and `capture`, a flow of make stages from synthesis through an ECO stage to the final GDS with seal ring and fill, the hand-off views with their check, and the hand-off documents (`doc/pinout.rst`, `doc/stagger_groups.rst`, `doc/ir.rst`, `doc/integration.rst`) with their generators (`make handoff-docs`), regenerated from `closing_5`. In `closing_5` lock, LVS, antenna, routing, structure, equivalence, rtl, crossings, grid, constrained, gatesim, power, IR, the goals and recovery pass; the capture port skew (1.447 ns in `closing_3_eco1`) and the AMP output loads now pass; shift and capture meet setup and hold at every corner; every own check passes but shift IR at the fast corner.
+Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model, the RTL of every unit at full size, the constraints for `func`, `shift` and `capture`, a flow of make stages from synthesis through an ECO stage to the final GDS with seal ring and fill, the hand-off views with their check, and the hand-off documents (`doc/pinout.rst`, `doc/stagger_groups.rst`, `doc/ir.rst`, `doc/integration.rst`) with their generators (`make handoff-docs`), regenerated from `closing_6`. In `closing_6` lock, LVS, antenna, routing, the kit's DRC (0 markers), structure, equivalence, rtl, crossings, grid, constrained, gatesim, power, IR, the goals and recovery pass; func hold is met at every corner, no net is over the fanout limit, shift and capture meet setup at every corner; every own check passes but shift IR at the fast corner.
 
-Open (`signoff/pending`, from `closing_5`): func setup at slow (-0.303 ns, the accumulator add of lane 6 with tree skew against it), func hold at an AMP data pin (-0.009 ns typical, -0.050 ns fast), the AMP address pin slews, one clock pin slew at 171.2 ps, one tree net at fanout 9, and three TopVia2 DRC markers. Own check: shift IR (fast 2.37% VDD, 2.08% VSS; slow within 2%). The ECO stage ran one round for the session's time. Release 1.0 was built by `closing_5` and its release run failed (`runs/release_1_0.rst`), so there is no release. The RTL is frozen at its last change, commit 9576c33 (`doc/spec.rst`, "Floorplan").
+Open (`signoff/pending`, from `closing_6`): func setup at slow (-0.340 ns, the accumulate add of lane 6, which synthesis's generic gate pass maps as a ripple, with tree skew against it), one shift and capture hold endpoint at slow (-0.033 and -0.026 ns), 20 memory input slews, one clock pin slew at 157.6 ps. Own check: shift IR (fast 2.39% VDD, 2.21% VSS; slow within 2%). Release 1.0 was built by `closing_6` and its release run failed (`runs/release_1_0.rst`), so there is no release. The RTL is frozen at its last change, commit 9576c33 (`doc/spec.rst`, "Floorplan").
 
-Since `closing_5` (commit f36f9b0 and later, no full run yet): the TopMetal2 straps are back at 2.2 um, since at 6 um the shift drop at slow rose from 1.39% to 1.92% at about the same current and the DRC markers above came from them; and a memory clock buffer, a falling-edge inverter or a receiver test clock joins a tree level only where that level is below the fanout limit.
+Since `closing_6` (commit 6ae3a45, no clean-clone run yet): the ECO stage lists memory inputs from 90% of their slew limit, since the sign-off's extraction read them up to 8.5% slower than the stage's own, and puts a clock buffer beside register clock pins over 173 ps at slow.
 
 ## Layout of the repository
 
@@ -72,7 +72,7 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final` | clock tree, global route with drive and antenna repair, detailed route with fill cells, the ECO stage on the routed database (hold, drive and setup sizing on extracted parasitics, then an incremental route), and the final database, DEF, netlists and SPEF, in `build/flow/` |
 | `make final-gds` | stream, seal ring, fill and the merged `build/flow/final.gds` (`doc/finishing.rst`) |
 | `make own-checks` | the floorplan and scan check on `final.def`, the gate-level runs (`doc/gatesim.rst`) and the final layout checks (`doc/final_checks.rst`) |
-| `make signoff` | the level to GDS, the own checks and `signoff run --record`; at eight threads `closing_5` took 5 hours 2 minutes with one ECO round, of which detailed route 1 hour 54 minutes, the ECO round 61 minutes and the sign-off about 66 minutes, most of it the kit's DRC |
+| `make signoff` | the level to GDS, the own checks and `signoff run --record`; at twelve threads `closing_6` took 3 hours 36 minutes with one ECO round, of which detailed route 66 minutes, the ECO round 40 minutes and the sign-off about 70 minutes, most of it the kit's DRC |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC in `build/handoff/` (`doc/handoff.rst`) |
 | `make handoff-docs RUN_NAME=...` | regenerates the pinout, the stagger group map, the IR results and the floorplan picture from `build/flow` and the sign-off folder |
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
