@@ -681,6 +681,24 @@ ECO stage against the sign-off's extraction
    between 168 and 173 ps, which the bar leaves on their leaves, since a buffer would move their capture
    against the AFE input budget).
 
+ECO rerun ``closing_6_eco2``
+   Commit 6ae3a45 was run from the ECO stage: a second clone of 6ae3a45 beside the locked limits, with a
+   copy of ``closing_6``'s build, so that make redid the ECO stage (whose script changed) and everything
+   after it; ``ECO_ROUNDS=2 make -k signoff THREADS=8``, 15:27 to 18:33 (11,134 s, the ECO stage 5,886 s).
+   It is not a clean-clone run. Round 1 added 624 hold chains, 13 load buffers, 3 larger drivers and a clock
+   buffer beside ``cfg_wdata[23]``; that moved ``cfg_addr[4]`` on the same leaf to 186.6 ps at slow, and
+   round 2 buffered it too, with 65 more hold chains. Its sign-off gave SIGNOFF FAIL with 25 passed, and
+   func setup at slow is the only miss left: -0.341 ns on 28 endpoints. Hold is met in every mode and
+   corner (func +0.062 / +0.111 / +0.023 ns, shift and capture +0.141 / +0.103 / +0.067 ns at slow,
+   typical and fast), no memory input is over its slew limit, the worst clock pin reads 149.5 ps at
+   typical, the kit's DRC found no marker and LVS passed 25 of 25. The pending rows of 6ae3a45 for drc,
+   hold, clock slew, memory slew and fanout then failed as stale. Of the own checks, the hold-buffer share
+   stopped on the new ``eco_clock`` cells, as it is built to for a kind of ECO cell that it does not know;
+   commit cf4bdf7 lists them as clock buffers, and the check then passed on this run's final database with
+   3.37% (2,162 cells). The clone was moved to cf4bdf7 for that during the sign-off's DRC; the sign-off had
+   read its configuration at its start, since it judged the pending rows of 6ae3a45. Shift IR fails at fast
+   as in ``closing_6`` (2.39% VDD, 2.21% VSS). ``signoff/pending`` now holds the setup row alone.
+
 The accumulate adder
    ``closing_6``'s worst path is the path of earlier rounds, ``g_lane[6].u_acc.rd_data[0]`` to
    ``g_lane[6].u_lane.wr_data[31]``. Its carry runs through 24 ``sg13g2_nand3_1`` cells, of 35 lane gates in
@@ -709,9 +727,9 @@ Not done
 --------
 
 - No SIGNOFF PASS: ``closing_6`` leaves func setup (-0.340 ns), one shift and capture hold endpoint at
-  slow (-0.033 ns), one clock slew (157.6 ps), 20 memory input slews and the shift drop at fast open
-  (``signoff/pending``).
-- The ECO stage ran one round on ``closing_6``. Its two changes of commit 6ae3a45 have no clean-clone run.
+  slow (-0.033 ns), one clock slew (157.6 ps), 20 memory input slews and the shift drop at fast open. The
+  ECO rerun ``closing_6_eco2`` of commit 6ae3a45 leaves func setup (-0.341 ns) and the shift drop at fast;
+  it restarted from the ECO stage and is not a clean-clone run, which 6ae3a45 and later still need.
 - Func setup: the cause on the adder side is now known (the generic gate pass); the trial that removes it
   did not route round the AMP macros, whose channel has to be opened first. The tree skew over the ACC
   rows on routed wires stays the other part of the miss.

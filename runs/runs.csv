@@ -62,3 +62,4 @@ closing_5,2026-12-24,a1645f1,sign-off,-0.303,-3.204,-0.050,0,3,1008244,"ECO_ROUN
 fanout_guard,2026-12-24,f36f9b0,tree,0.033,0.000,0.038,,,991907,from synthesis in a clean copy of f36f9b0 through the tree stage: no clock net over 8 loads (closing_5's tree had one with 9); capture-mode worst distance from the mean 0.99 ns; tree setup +0.033 ns and hold +0.038 ns as in closing_5; hold buffers 2.41%; TopMetal2 straps at 2.2 um; 6 threads (record: Closure; Third round)
 closing_6,2026-12-24,6f4392a,sign-off,-0.340,-3.597,-0.033,0,0,1007778,"ECO_ROUNDS=1 make -k signoff THREADS=12 in a clean clone beside the locked limits, 12:27 to 16:03 (12,950 s); flow of f36f9b0; placement WNS -0.089 ns; tree setup +0.033 ns, hold +0.038 ns; global route WNS -1.104 ns, 0 overflow; detailed route 3,948 s, 0 markers, antenna 0 after 3 passes; routed before ECO func slow -0.893 ns; one ECO round (624 hold chains, 74 resized, 2,411 s) to -0.336 ns in its own views; SIGNOFF FAIL, 25 passed: DRC 0 markers and fanout 0, so the drc and fanout pending rows failed as stale; electrical 20 memory input slews (0.6234 against 0.5952 ns); slack open (func setup -0.340 ns, 27 endpoints; shift and capture hold -0.033 and -0.026 ns at slow, 1 endpoint); clocks open (157.6 ps on 1 pin); func hold +0.063 / +0.122 / +0.045 ns; IR 1.00% at 61.6 mW; shift IR slow 1.81 / 1.81%, fast 2.39 / 2.21% (fails); hold buffers 3.28%; LVS 25 of 25; release run SIGNOFF FAIL (record: Closure; Fourth round)"
 abc_accumulate,2026-12-24,"uncommitted (6f4392a, the lanes' accumulate adders kept out of the generic gate pass)",global route (stopped),,,,1806,,,"from synthesis: lane 6 wr_data[31] slack on the synthesized netlist +1.796 to +2.750 ns; cell area with scan flops 783,248 to 787,956 um2, 39,160 cells, die unchanged at 2,486 um; placement WNS -0.059 ns; tree setup -0.038 ns, hold -0.018 ns; the first global route ran four rounds of 50 extra iterations and was stopped after 36 minutes; a three-iteration probe left 1,806 overflowed gcell edges at the AMP macros' edges (y 1,600 to 1,800 um) on amp_wdata and amp_rd_data nets, none in the lanes; not adopted; 4 threads (record: Closure; Fourth round)"
+closing_6_eco2,2026-12-24,6ae3a45,sign-off,-0.341,-3.603,0.023,0,0,1008874,"restart from the ECO stage on a copy of closing_6's build in a second clone of 6ae3a45 (ECO_ROUNDS=2 make -k signoff THREADS=8, 15:27 to 18:33, 11,134 s; ECO stage 5,886 s); round 1: 624 hold chains, 13 load buffers, 3 upsized, 1 clock buffer; round 2: 65 hold chains, 1 clock buffer; SIGNOFF FAIL, 25 passed: func setup -0.341 ns (28 endpoints) the only miss; hold met in every mode and corner (func +0.062 / +0.111 / +0.023, shift +0.141 / +0.103 / +0.067, capture +0.141 / +0.103 / +0.067 ns); 0 memory input slews, clock slew 149.5 ps, DRC 0, LVS 25 of 25; the drc, hold, clock slew, memory slew and fanout pending rows failed as stale; hold share 3.37% (rerun at cf4bdf7, which knows eco_clock cells); shift IR fast 2.39 / 2.21% (fails); not a clean-clone run (record: Closure; Fourth round)"

@@ -39,9 +39,19 @@ Nothing is signed off. The figures come from run `closing_6`: one uninterrupted 
 
 Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model, the RTL of every unit at full size, the constraints for `func`, `shift` and `capture`, a flow of make stages from synthesis through an ECO stage to the final GDS with seal ring and fill, the hand-off views with their check, and the hand-off documents (`doc/pinout.rst`, `doc/stagger_groups.rst`, `doc/ir.rst`, `doc/integration.rst`) with their generators (`make handoff-docs`), regenerated from `closing_6`. In `closing_6` lock, LVS, antenna, routing, the kit's DRC (0 markers), structure, equivalence, rtl, crossings, grid, constrained, gatesim, power, IR, the goals and recovery pass; func hold is met at every corner, no net is over the fanout limit, shift and capture meet setup at every corner; every own check passes but shift IR at the fast corner.
 
-Open (`signoff/pending`, from `closing_6`): func setup at slow (-0.340 ns, the accumulate add of lane 6, which synthesis's generic gate pass maps as a ripple, with tree skew against it), one shift and capture hold endpoint at slow (-0.033 and -0.026 ns), 20 memory input slews, one clock pin slew at 157.6 ps. Own check: shift IR (fast 2.39% VDD, 2.21% VSS; slow within 2%). Release 1.0 was built by `closing_6` and its release run failed (`runs/release_1_0.rst`), so there is no release. The RTL is frozen at its last change, commit 9576c33 (`doc/spec.rst`, "Floorplan").
+Open in `closing_6` (after `closing_6_eco2` only func setup and the shift drop stay open, below): func setup at slow (-0.340 ns, the accumulate add of lane 6, which synthesis's generic gate pass maps as a ripple, with tree skew against it), one shift and capture hold endpoint at slow (-0.033 and -0.026 ns), 20 memory input slews, one clock pin slew at 157.6 ps. Own check: shift IR (fast 2.39% VDD, 2.21% VSS; slow within 2%). Release 1.0 was built by `closing_6` and its release run failed (`runs/release_1_0.rst`), so there is no release. The RTL is frozen at its last change, commit 9576c33 (`doc/spec.rst`, "Floorplan").
 
-Since `closing_6` (commit 6ae3a45, no clean-clone run yet): the ECO stage lists memory inputs from 90% of their slew limit, since the sign-off's extraction read them up to 8.5% slower than the stage's own, and puts a clock buffer beside register clock pins over 173 ps at slow.
+Since `closing_6` (commit 6ae3a45 and later, no clean-clone run yet): the ECO stage lists memory inputs from 90% of their slew limit, since the sign-off's extraction read them up to 8.5% slower than the stage's own, and puts a clock buffer beside register clock pins over 173 ps at slow; the hold-buffer share check knows those clock buffers (commit cf4bdf7). Run `closing_6_eco2` restarted from the ECO stage on a copy of `closing_6`'s build at 6ae3a45 (`ECO_ROUNDS=2 make -k signoff THREADS=8`, not a clean-clone run). Its sign-off gave SIGNOFF FAIL with 25 passed, the only miss left being func setup; its pending rows for the classes that now pass failed as stale, and `signoff/pending` holds the setup row alone:
+
+| target | measured (`closing_6_eco2`, commit 6ae3a45, restart from the ECO stage) |
+|---|---|
+| setup, func slow | **-0.341 ns** (28 endpoints); typical +2.621 ns, fast +4.210 ns; shift and capture met |
+| hold, slow / typical / fast | func +0.062 / +0.111 / +0.023 ns; shift +0.141 / +0.103 / +0.067 ns; capture +0.141 / +0.103 / +0.067 ns |
+| electrical | 0 slew, 0 capacitance, 0 fanout |
+| clocks | slew 149.5 ps at typical; port skew 0.961 ns |
+| DRC, LVS, antenna, router | 0 markers; 25 of 25; 0; 0 |
+| IR functional; shift | 1.00% at 61.6 mW; slow 1.81 / 1.81%, fast **2.39 / 2.21%** (own check) |
+| hold buffers | 3.37% (own check at cf4bdf7 on its final database) |
 
 ## Layout of the repository
 
