@@ -209,15 +209,27 @@ bench:
 $(FLOW_DIR)/10_place.v: $(FLOW_DIR)/10_place.odb flow/write_netlist.tcl
 	$(FLOW_ENV) STAGE=10_place $(OPENROAD) flow/write_netlist.tcl > $(LOGS)/10_place_netlist.log 2>&1
 
-# the own checks of the final layout, on the placed netlist and on their bad inputs
-ci-own-checks: $(FLOW_DIR)/10_place.v
+# the own checks of the final layout, on the placed netlist and on their bad inputs; each gate-level run is a
+# target of its own in its own folder, so that they can run side by side
+.PHONY: ci-gatesim ci-gatesim-bad ci-bench-flow ci-own-checks
+ci-own-checks: ci-gatesim ci-gatesim-bad final-checks-test-bad test-gds-checks
+ci-gatesim: $(FLOW_DIR)/10_place.v
 	$(MAKE) gatesim GATESIM_NETLIST=$(FLOW_DIR)/10_place.v GATESIM_DIR=$(FLOW_DIR)/gatesim
+ci-gatesim-bad: $(FLOW_DIR)/10_place.v
 	$(MAKE) gatesim-test-bad GATESIM_NETLIST=$(FLOW_DIR)/10_place.v GATESIM_DIR=$(FLOW_DIR)/gatesim
-	$(MAKE) final-checks-test-bad
-	$(MAKE) test-gds-checks
 
-# the test command
-ci: model-check bench ci-flow test-check-floorplan ci-early ci-own-checks test-handoff-docs
+# the bench reads only the RTL and the flow only writes under build/flow, so the two run side by side
+ci-bench-flow: bench ci-flow
+
+# the test command: the bench beside the flow through placement, then the checks on the placed database, then the
+# gate-level runs and the bad inputs CI_JOBS at a time (each is one single-threaded simulator)
+CI_JOBS ?= $(THREADS)
+ci:
+	$(MAKE) model-check
+	$(MAKE) -j 2 -O ci-bench-flow
+	$(MAKE) test-check-floorplan ci-early
+	$(MAKE) -j $(CI_JOBS) -O ci-own-checks
+	$(MAKE) test-handoff-docs
 
 # finishing, hand-off views and the own checks on the final layout
 -include mk/finish.mk mk/handoff.mk mk/gatesim.mk mk/final_checks.mk
