@@ -78,3 +78,4 @@ memclk,2026-12-25,uncommitted (closing_8's placement with each memory clock leve
 closing_8_eco,2026-12-25,45709e1 (clone with a copy of closing_8's build; not a clean clone),"ECO and final, partial sign-off",0.073,,0.003,,,,"ECO_ROUNDS=2 make final THREADS=8, 05:14 to 06:32; ECO views on max RC at slow and min RC at fast: func slow setup -1.409 ns before, -0.297 ns after round 1 (116 registers lagged in 69 groups, 230 sizes, 579 hold chains), -0.186 ns after round 2 (18 registers lagged, 92 hold chains); 13 shift and capture hold endpoints under the margin at fast (worst -0.005 ns); hold share 3.33%; signoff run --only lock,parasitics,corners,slack,electrical,clocks -j 12: slack passes 57 of 57 (func setup at slow +0.073 ns, hold at least +0.003 ns), electrical passes, clocks fail (234.5 ps at typical on u_rx_y.data_even[10]/CLK, 5 pins, behind one ECO clock buffer among pins 570 um apart); the rest of the sign-off not run (record: Closure; Sixth round)"
 ci_6f89158,2026-12-25,6f89158,make ci (placement),-0.092,,,,,,".ci/run in a clean clone with an empty HOME at 6 threads, 1,983 s: passed (model, bench, coverage, mutants, flow through placement with its checks, floorplan and scan check and its bad inputs, early sign-off run, gate-level runs on the placed netlist and every own check on its bad inputs), the first ci of the gated stagger with the ECO changes"
 closing_8_eco2,2026-12-25,acf6b2f's ECO script in the clone of 45709e1 (uncommitted there; not a clean clone),"ECO and final, partial sign-off",0.072,,0.014,,,,"ECO_ROUNDS=3 make final THREADS=12, 06:39 to 07:29: round 1 as closing_8_eco, round 2 20 registers lagged and 2 clock nets buffered in groups within 60 um, round 3 3 lagged and 20 hold chains; views on max RC: func slow setup -0.187 ns, hold at least +0.010 ns; hold share 3.37%; signoff run --only lock,parasitics,corners,slack,electrical,clocks -j 12 (224 s): SIGNOFF PARTIAL, 6 of 6 passed: func setup +0.072 / +2.877 / +4.384 ns, hold at least +0.014 ns, clock pin slew 140.8 ps, capture port skew 0.940 ns, 0 electrical misses; DRC, LVS, IR and the rest not run (record: Closure; Sixth round)"
+ci_d73640b,2026-12-25,"d73640b (make ci of the working tree, equal to that commit but for the pending list)",make ci (placement),-0.092,,,,,,".ci/run in a clean clone with an empty HOME at 3 threads beside closing_10 at 12 threads, 1,337 s: passed; the bench (315 s), coverage (98.7% of lines, 96.6% of branches) and mutants (26 of 30, 19 of 20; 924 s) beside the flow through placement, then the gate-level runs and bad inputs three at a time"
