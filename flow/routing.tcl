@@ -1,8 +1,13 @@
 # global routing
 # the memory rows block Metal3, and their pins and power stripes crowd Metal2 and Metal4 along the pin
 # edges, so the vertical layers keep most of their tracks; 0.65 on Metal2 and 0.15 on Metal4 left
-# overflow over the rows after 150 iterations
-set routing_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.05 Metal5 0.1}
+# overflow over the rows after 150 iterations. The channels above and below the AMP macros carry their pins'
+# nets out through the channel ends on Metal3 and Metal5 alone, and at 0.4 on Metal3 the first route of
+# closing_10 left one track too few in 8 gcells at those ends (capacity 22 to 25, usage one more); 0.3 gives
+# each such gcell about two more Metal3 tracks, and the first route of that tree database then ends with none
+# (trial grt_m3; closing_8's database too). The route after drive repair still overflows there, since the
+# legalizer makes room for the new buffers in the full channel by moving cells across the macros
+set routing_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.05 Metal5 0.1}
 # the routed parasitics read worse than the tree's estimate, so repair at global route aims a little higher
 set grt_setup_margin 0.05
 set antenna_ratio_margin 30

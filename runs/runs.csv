@@ -79,3 +79,10 @@ closing_8_eco,2026-12-25,45709e1 (clone with a copy of closing_8's build; not a 
 ci_6f89158,2026-12-25,6f89158,make ci (placement),-0.092,,,,,,".ci/run in a clean clone with an empty HOME at 6 threads, 1,983 s: passed (model, bench, coverage, mutants, flow through placement with its checks, floorplan and scan check and its bad inputs, early sign-off run, gate-level runs on the placed netlist and every own check on its bad inputs), the first ci of the gated stagger with the ECO changes"
 closing_8_eco2,2026-12-25,acf6b2f's ECO script in the clone of 45709e1 (uncommitted there; not a clean clone),"ECO and final, partial sign-off",0.072,,0.014,,,,"ECO_ROUNDS=3 make final THREADS=12, 06:39 to 07:29: round 1 as closing_8_eco, round 2 20 registers lagged and 2 clock nets buffered in groups within 60 um, round 3 3 lagged and 20 hold chains; views on max RC: func slow setup -0.187 ns, hold at least +0.010 ns; hold share 3.37%; signoff run --only lock,parasitics,corners,slack,electrical,clocks -j 12 (224 s): SIGNOFF PARTIAL, 6 of 6 passed: func setup +0.072 / +2.877 / +4.384 ns, hold at least +0.014 ns, clock pin slew 140.8 ps, capture port skew 0.940 ns, 0 electrical misses; DRC, LVS, IR and the rest not run (record: Closure; Sixth round)"
 ci_d73640b,2026-12-25,"d73640b (make ci of the working tree, equal to that commit but for the pending list)",make ci (placement),-0.092,,,,,,".ci/run in a clean clone with an empty HOME at 3 threads beside closing_10 at 12 threads, 1,337 s: passed; the bench (315 s), coverage (98.7% of lines, 96.6% of branches) and mutants (26 of 30, 19 of 20; 924 s) beside the flow through placement, then the gate-level runs and bad inputs three at a time"
+closing_9,2026-12-25,4d3e5d3,global route,,,,,,,"ECO_ROUNDS=3 make -k signoff THREADS=12 in a clean clone beside the locked limits, 08:09 to 08:34; stopped in global route because the pending list still held the func setup row, under which the sign-off fails when nothing fails (a probe row on closing_8's build: 'nothing fails under the pending row ... remove the row'), so this run could not have signed off; tree func setup -0.018 ns at slow"
+closing_10,2026-12-25,d73640b,global route,-7.238,-63.018,-0.597,340,,,"ECO_ROUNDS=3 make -k signoff THREADS=12 in a clean clone beside the locked limits, 08:35 to 10:22, stopped in global route: placement WNS -0.092 ns, tree -0.018 ns (hold +0.049 / +0.023 ns at slow / fast); the first route left 8 overflowed gcells (3 H, 1 V; Metal3 5, Metal4 2, Metal5 1) at the two ends of the channel between the AMP macros (closing_8: 0), WNS -1.412 ns; drive repair (161 buffers, 100 sizes, largest legalization move 351 um) -1.273 ns; the incremental route that followed ran 51 minutes and left 340 overflowed gcells and WNS -7.238 ns"
+grt_region,2026-12-25,"d73640b with a region adjustment over the AMP column (trial, not committed)",global route,,,,,,,"global route of closing_10's tree database (t1 to t3, 4 threads each) with set_global_routing_region_adjustment over the AMP and CFG macros and their channels: GRT-0114 (underflow in reduce, capacity 0 to 65,534) wherever the box covered a macro's blocked gcells, Metal2 and Metal3 resources 6.8 and 7.0 million against 0.48 and 0.62; a box inside the channels only (t6) lowered Metal3 resources (609,576 against 618,241), since a region adjustment only takes tracks away; stopped"
+grt_reroute,2026-12-25,"d73640b with a full route after drive repair in place of the incremental one (trial, not committed)",global route,-1.030,-55.443,-0.253,0,,,"on closing_8's tree database (t5, 3 threads): 0 overflow, WNS -1.030 ns after the stage (closing_8 -1.104 ns); on closing_10's (trial_c11, 12 threads) the full route after repair ran over 45 minutes disabling clock nets' non-default rules one by one (GRT-0273) and was stopped"
+grt_m3,2026-12-25,"d73640b with Metal3 adjustment 0.3 (committed after it)",global route,-1.116,-57.992,-0.253,0,,,"first route of closing_10's tree database (tA, 3 threads): 0 overflow after 8 extra iterations (0.4: 8 overflowed gcells after 150), WNS -1.116 ns (0.4: -1.412 ns); drive repair -1.116 ns, largest legalization move 219 um; the incremental route after it took 38 minutes and left 262 congested gcells and WNS -1.971 ns (0.4: 340 and -7.238 ns). On closing_8's (t8): 0 overflow in every route, WNS -1.048 ns after the stage (0.4: -1.104 ns). Metal3 0.25 (tC): first route WNS -1.513 ns, the same congestion after repair"
+grt_legalize,2026-12-25,"d73640b with Metal3 0.3 and the legalization after drive repair held to 7 or 15 rows (trial, not committed)",global route,,,,,,,"closing_10's tree database (tE): the legalizer still moved a cell 353 um, along the channel, and the route after it again disabled non-default rules; stopped"
+trial_f5,2026-12-25,"d73640b with Metal3 0.3 and rows on the pin-less edge of ACC0, AMP1 and AMP0 up to 5 um, with their own power grid halos (trial, not committed)",global route,-0.403,-1.081,0.053,,,,"make cts and global-route at 10 threads from synthesis: rows of the AMP channels 60% larger; cells in the channel between the AMP macros 43% of its rows after global placement, 54% after placement (closing_10: 71%), 75% after the tree (closing_10: 93%); placement WNS -0.274 ns, tree -0.403 ns at slow (lane 0's accumulate add); the first global route had not cleared its overflow after 66 extra iterations and one disabled non-default rule, since the channel's extra cells add routing there; stopped, not kept"
