@@ -30,8 +30,28 @@ report_checks -path_delay max -format full_clock_expanded -digits 3 > $flow_dir/
 # stagger cells' input nets are held for the repair, and released for the antenna diodes
 set stagger_nets [get_nets -of_objects [get_pins -of_objects [get_cells $stagger_instances] -filter "direction == input"]]
 set_dont_touch $stagger_nets
+set block [ord::get_db_block]
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
 drive_repair
 report_timing_figures 12_grt_drive
+# the cells that the repair neither added nor resized stay where they are while the new ones are legalized: the
+# channel between the AMP macros was 93% full after the tree in closing_10, and a free legalization made room
+# there by moving 231 cells up to 188 um across the macros, whose nets the incremental route then could not
+# place (340 congested gcells, WNS -7.238 ns); with the rest locked, 34 gcells and -1.116 ns (trial grt_lock)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_repair $name]} continue
+  lassign [dict get $before_repair $name] master status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "locked [llength $locked] cells for the legalization after repair"
 
 # setup repair here gave WNS -0.41 ns before legalization and -4.20 ns after, where cells were pushed along
 # the full west strip, and with the unchanged cells locked the incremental route ran over 40 minutes without
@@ -41,18 +61,33 @@ unset_dont_touch $stagger_nets
 global_route -start_incremental
 join_regions
 detailed_placement -max_displacement {800 600}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/12_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_timing_figures 12_grt_repair
 
 # antennas by the technology LEF's rules, with diodes and a reroute of the nets they join
 lift_regions
+# the diodes likewise go into free sites, with every placed cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "locked [llength $locked] cells for the antenna repair"
 repair_antennas -ratio_margin $antenna_ratio_margin -iterations 5
 
-# the diodes pushed a few region members out of their regions, which legalization puts back
+# the regions come back with their members, which stayed locked in place, and legalization places the diodes
 global_route -start_incremental
 restore_regions
 detailed_placement -max_displacement {800 600}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/12_grt_congestion_final.rpt
 global_connect
 check_placement -verbose
