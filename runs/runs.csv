@@ -86,3 +86,4 @@ grt_reroute,2026-12-25,"d73640b with a full route after drive repair in place of
 grt_m3,2026-12-25,"d73640b with Metal3 adjustment 0.3 (committed after it)",global route,-1.116,-57.992,-0.253,0,,,"first route of closing_10's tree database (tA, 3 threads): 0 overflow after 8 extra iterations (0.4: 8 overflowed gcells after 150), WNS -1.116 ns (0.4: -1.412 ns); drive repair -1.116 ns, largest legalization move 219 um; the incremental route after it took 38 minutes and left 262 congested gcells and WNS -1.971 ns (0.4: 340 and -7.238 ns). On closing_8's (t8): 0 overflow in every route, WNS -1.048 ns after the stage (0.4: -1.104 ns). Metal3 0.25 (tC): first route WNS -1.513 ns, the same congestion after repair"
 grt_legalize,2026-12-25,"d73640b with Metal3 0.3 and the legalization after drive repair held to 7 or 15 rows (trial, not committed)",global route,,,,,,,"closing_10's tree database (tE): the legalizer still moved a cell 353 um, along the channel, and the route after it again disabled non-default rules; stopped"
 trial_f5,2026-12-25,"d73640b with Metal3 0.3 and rows on the pin-less edge of ACC0, AMP1 and AMP0 up to 5 um, with their own power grid halos (trial, not committed)",global route,-0.403,-1.081,0.053,,,,"make cts and global-route at 10 threads from synthesis: rows of the AMP channels 60% larger; cells in the channel between the AMP macros 43% of its rows after global placement, 54% after placement (closing_10: 71%), 75% after the tree (closing_10: 93%); placement WNS -0.274 ns, tree -0.403 ns at slow (lane 0's accumulate add); the first global route had not cleared its overflow after 66 extra iterations and one disabled non-default rule, since the channel's extra cells add routing there; stopped, not kept"
+grt_lock,2026-12-25,"20e8570 with the cells that drive repair did not add or resize locked while the new ones are legalized (tG), and every placed cell locked during antenna repair (tH); committed after it",global route,-1.116,-55.442,-0.435,34,,,"closing_10's tree database at 8 threads: drive repair -1.116 ns, the new buffers legalized with the largest move 235 um and no other cell moved; the incremental route after it ended with congestion in 34 gcells at the ends of the channel between the AMP macros and along AMP1's west end (262 unlocked), WNS -1.116 ns (-1.971 ns unlocked); antenna repair inserted 329 diodes and moved only the 85 it legalized, but the incremental route after it again disabled clock nets' non-default rules one by one (GRT-0273) and had not ended when the session's runs were stopped"

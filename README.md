@@ -6,7 +6,7 @@ Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built i
 
 ## Targets and results
 
-Nothing is signed off. The figures come from run `closing_8`: one uninterrupted `ECO_ROUNDS=2 make -k signoff THREADS=12` (01:46 to 06:05) in a clone beside the locked limits that started at commit 7597eb2 and was moved forward to 30202d8 (the ECO stage's clock lag) before make reached the ECO stage, and to 2b44424 (the pending list) before the sign-off. The stages before the ECO read the same files in all three commits. Its sign-off gave **SIGNOFF FAIL with 28 checks passed**, the lock compared; the only failed check is slack, on 7 endpoints of func setup at slow. `signoff run --release` on the same build gave SIGNOFF FAIL on slack and record (`runs/release_1_0.rst`). The own checks pass but the shift IR drop at the fast corner. `runs/closure.rst` ("Sixth round") gives the causes, `runs/runs.csv` every run. The ECO stage of commit acf6b2f, run again on `closing_8`'s routed database (`closing_8_eco2`, not a clean clone), passes the sign-off's slack, clocks and electrical checks in a partial run (func setup at slow +0.072 ns); the gated stagger of commit 6f89158 has no routed run yet ("State").
+Nothing is signed off. The figures come from run `closing_8`: one uninterrupted `ECO_ROUNDS=2 make -k signoff THREADS=12` (01:46 to 06:05) in a clone beside the locked limits that started at commit 7597eb2 and was moved forward to 30202d8 (the ECO stage's clock lag) before make reached the ECO stage, and to 2b44424 (the pending list) before the sign-off. The stages before the ECO read the same files in all three commits. Its sign-off gave **SIGNOFF FAIL with 28 checks passed**, the lock compared; the only failed check is slack, on 7 endpoints of func setup at slow. `signoff run --release` on the same build gave SIGNOFF FAIL on slack and record (`runs/release_1_0.rst`). The own checks pass but the shift IR drop at the fast corner. `runs/closure.rst` ("Sixth round") gives the causes, `runs/runs.csv` every run. The ECO stage of commit acf6b2f, run again on `closing_8`'s routed database (`closing_8_eco2`, not a clean clone), passes the sign-off's slack, clocks and electrical checks in a partial run (func setup at slow +0.072 ns); the gated stagger of commit 6f89158 has no routed run yet: its closing run `closing_10` (commit d73640b) stopped in global route, where drive repair congests the channel between the AMP macros ("State", and `runs/closure.rst`, "Seventh round").
 
 | target | specification | measured (`closing_8`) | source |
 |---|---|---|---|
@@ -39,7 +39,9 @@ Nothing is signed off. The figures come from run `closing_8`: one uninterrupted 
 
 Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model, the RTL of every unit at full size, the constraints for `func`, `shift` and `capture`, a flow of make stages from synthesis through an ECO stage to the final GDS with seal ring and fill, the hand-off views with their check, and the hand-off documents (`doc/pinout.rst`, `doc/stagger_groups.rst`, `doc/ir.rst`, `doc/integration.rst`) with their generators (`make handoff-docs`), generated from `closing_6`, whose floorplan, stagger and grid `closing_8` repeats. In `closing_8` every sign-off check passes but slack: lock, LVS, the kit's DRC, antenna, routing, electrical (no slew miss), clocks, IR, power, structure, equivalence, gatesim and the goals; hold is met in every mode at every corner. Every own check passes but the shift IR at the fast corner, which stands in `signoff/pending` under its own key.
 
-Open in `closing_8`: func setup at slow, -0.188 ns on 7 endpoints, a path through 126 to 180 fF nets that the ECO stage's views read at nominal RC while the sign-off reads max RC at the slow corner (1.12 times the capacitance); and the shift drop at the fast corner (2.39% VDD, 2.21% VSS), where the delay step shrinks to about 4 ns and three groups switch in one 10 ns window.
+Open in `closing_8`: func setup at slow, -0.188 ns on 7 endpoints, a path through 126 to 180 fF nets that the ECO stage's views read at nominal RC while the sign-off reads max RC at the slow corner (1.12 times the capacitance); and the shift drop at the fast corner (2.39% VDD, 2.21% VSS), where the delay step shrinks to about 4 ns and three groups switch in one 10 ns window. The setup miss is no longer listed in `signoff/pending`, because the sign-off fails a row under which nothing fails and the head's ECO stage passes it on `closing_8`'s database (`closing_8_eco2`); it stays open here until a closing run passes it.
+
+Open at the head: the flow has no run past global route on the gated stagger's placement (`closing_10`), where the repair at global route congests the channel between the AMP macros; four attempts did not clear it; the last, legalizing only the cells that the repairs add, removes the blow-up but leaves 34 congested gcells, and the route after antenna repair still stalls (`runs/closure.rst`, "Seventh round", with what was not tried).
 
 What changed in and since `closing_8`:
 
@@ -50,7 +52,12 @@ What changed in and since `closing_8`:
 | acf6b2f | ECO clock slew bar 188 ps at slow on max RC, clock buffers only among pins within 60 um, up to 4 rounds | `closing_8_eco2`: the same, with this ECO script and 3 rounds, then the same partial sign-off | **slack, clocks and electrical pass** (SIGNOFF PARTIAL, 6 of 6): func setup at slow +0.072 ns, hold at least +0.014 ns, clock pin slew 140.8 ps; DRC, LVS, IR, the rest of the sign-off and the own checks not run |
 | 6f89158 | stagger groups 2 and 3 on the inverted clock through the kit's clock gate, with one delay step each for groups 1 and 3; the `scan_en` protocol stays | `stagger_gated`: `make ci` and the tree stage at 2 threads | at most two groups in any 10 ns window; shift IR estimate on the tree database fast 1.74% VDD, 1.80% VSS, slow 1.26%, 1.70%; no routed run yet |
 
-Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), and a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), both in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
+| d73640b | `signoff/pending` without the func setup row: the sign-off fails a row under which nothing fails, and `closing_8_eco2` passes that check | `closing_10`: `ECO_ROUNDS=3 make -k signoff THREADS=12` in a clean clone beside the locked limits | stopped in global route: placement -0.092 ns, tree -0.018 ns, but the first route left 8 overflowed gcells at the ends of the channel between the AMP macros, and the incremental route after drive repair 340 (WNS -7.238 ns), since the channel's rows were 93% full after the tree and the legalizer moved cells 180 um across the macros |
+| fe3a249 | `make ci` runs the bench beside the flow and the gate-level runs side by side | `ci_d73640b`: `.ci/run` in a clean clone, 3 threads beside `closing_10` | passed in 1,337 s (33 min one after another before) |
+| 20e8570 | Metal3 keeps 0.3 of its tracks in reserve at global route, not 0.4 | trials on the tree databases of `closing_10` and `closing_8` | first route without overflow on both (WNS -1.116 ns against -1.412 ns; `closing_8`'s stage -1.048 against -1.104 ns); the route after drive repair on `closing_10`'s still congests (262 gcells) |
+| a0eed1f | global route: the cells that drive repair did not add or resize stay locked while the new ones are legalized, and every placed cell while antenna repair places its diodes | `grt_lock`: the stage on `closing_10`'s tree database at 8 threads | no old cell moves; after drive repair 34 congested gcells and WNS -1.116 ns (262 and -1.971 ns unlocked); the route after antenna repair still stalls on non-default rules and was stopped |
+
+Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), and for the congestion of `closing_10` a full route after drive repair, rows on the AMP macros' pin-less edges and a held legalization (trials `grt_reroute`, `trial_f5`, `grt_legalize`), all in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
 
 ## Layout of the repository
 
