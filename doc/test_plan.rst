@@ -186,7 +186,7 @@ The table below comes from ``signoff run --only bench``, which passed all twelve
 
 The workload run gives ``busy_pct`` 73.50, ``dropped_samples`` 0 and ``unmix_line_cycles`` 32.
 
-Coverage over all twelve runs, from ``signoff run --only coverage``: 98.7% of the RTL's lines (1,880 of 1,905) and 96.6% of its branches (902 of 934), against 90% each. The lines and branches not reached are listed in the check's ``uncovered.txt``; they are a few quarter-wave table entries, the saturation arms of the unmixer, peak and track arithmetic, the collar's compare with a failing macro, a timeout that meets a loader cycle, and unused case defaults. That run predates the capture-mode part of ``bist``, whose BIST run sets every collar's fail flag, and coverage has not been measured again since.
+Coverage over all twelve runs, from ``signoff run --only coverage``: 98.7% of the RTL's lines (1,880 of 1,905) and 96.6% of its branches (902 of 934), against 90% each. The lines and branches not reached are listed in the check's ``uncovered.txt``; they are a few quarter-wave table entries, the saturation arms of the unmixer, peak and track arithmetic, the collar's compare with a failing macro, a timeout that meets a loader cycle, and unused case defaults. The same figures (98.69% and 96.57%, from the check's ``lines_percent`` and ``branches_percent``) came from ``make ci`` on commit d73640b (run ``ci_d73640b``), whose bench includes the capture-mode part of ``bist``, in which the BIST run sets every collar's fail flag.
 
 The mutant check (``signoff run --only lock,design,bench,coverage,mutants -j 2``, the standard draw, 1,359 s on the gated stagger) catches 26 of the 30 mutants drawn over all modules (85% required) and 19 of the 20 drawn in control logic (70% required), with one more control mutant proved equivalent. The all-module count is exactly at its bar, so one more survivor there fails the check. Before the capture-mode part of ``bist`` the same draw left two more control mutants, which that part now catches.
 
