@@ -87,3 +87,4 @@ grt_m3,2026-12-25,"d73640b with Metal3 adjustment 0.3 (committed after it)",glob
 grt_legalize,2026-12-25,"d73640b with Metal3 0.3 and the legalization after drive repair held to 7 or 15 rows (trial, not committed)",global route,,,,,,,"closing_10's tree database (tE): the legalizer still moved a cell 353 um, along the channel, and the route after it again disabled non-default rules; stopped"
 trial_f5,2026-12-25,"d73640b with Metal3 0.3 and rows on the pin-less edge of ACC0, AMP1 and AMP0 up to 5 um, with their own power grid halos (trial, not committed)",global route,-0.403,-1.081,0.053,,,,"make cts and global-route at 10 threads from synthesis: rows of the AMP channels 60% larger; cells in the channel between the AMP macros 43% of its rows after global placement, 54% after placement (closing_10: 71%), 75% after the tree (closing_10: 93%); placement WNS -0.274 ns, tree -0.403 ns at slow (lane 0's accumulate add); the first global route had not cleared its overflow after 66 extra iterations and one disabled non-default rule, since the channel's extra cells add routing there; stopped, not kept"
 grt_lock,2026-12-25,"20e8570 with the cells that drive repair did not add or resize locked while the new ones are legalized (tG), and every placed cell locked during antenna repair (tH); committed after it",global route,-1.116,-55.442,-0.435,34,,,"closing_10's tree database at 8 threads: drive repair -1.116 ns, the new buffers legalized with the largest move 235 um and no other cell moved; the incremental route after it ended with congestion in 34 gcells at the ends of the channel between the AMP macros and along AMP1's west end (262 unlocked), WNS -1.116 ns (-1.971 ns unlocked); antenna repair inserted 329 diodes and moved only the 85 it legalized, but the incremental route after it again disabled clock nets' non-default rules one by one (GRT-0273) and had not ended when the session's runs were stopped"
+ci_6db7a5d,2026-12-25,6db7a5d,make ci (placement),-0.092,,,,,,".ci/run in a clean clone with an empty HOME at 8 threads, 1,059 s: passed (model, bench, coverage, mutants beside the flow through placement, floorplan and scan check and its bad inputs, early sign-off run, gate-level runs and every own check on its bad inputs side by side, hand-off document checks)"
