@@ -14,8 +14,19 @@ set_dont_touch [get_cells $stagger_instances]
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-file delete -force $flow_dir/12_grt_congestion.rpt $flow_dir/12_grt_congestion_repair.rpt $flow_dir/12_grt_congestion_final.rpt
+# the incremental routes write their congestion to the file named in the stage's first route (closing_10 and the
+# trials had no file of their own names, and the first name held the last route's gcells), so each route's file
+# is renamed as soon as it ends
+set congestion_routes {first repair final}
+file delete -force $flow_dir/12_grt_congestion.rpt {*}[lmap route $congestion_routes {string cat $flow_dir/12_grt_congestion_ $route .rpt}]
+proc keep_congestion_report {route} {
+  global flow_dir
+  if {[file exists $flow_dir/12_grt_congestion.rpt]} {
+    file rename -force $flow_dir/12_grt_congestion.rpt $flow_dir/12_grt_congestion_$route.rpt
+  }
+}
 global_route -congestion_report_file $flow_dir/12_grt_congestion.rpt -congestion_iterations 50 -verbose -allow_congestion
+keep_congestion_report first
 estimate_parasitics -global_routing
 report_timing_figures 12_grt_routed
 
@@ -64,7 +75,8 @@ detailed_placement -max_displacement {800 600}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/12_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+keep_congestion_report repair
 estimate_parasitics -global_routing
 report_timing_figures 12_grt_repair
 
@@ -79,7 +91,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "locked [llength $locked] cells for the antenna repair"
-repair_antennas -ratio_margin $antenna_ratio_margin -iterations 5
+# congestion is allowed in the repair's own routes of the diode nets as in the flow's routes: without it, where the
+# route after drive repair left congested gcells (34 at the ends of the channel between the AMP macros on
+# closing_10's tree database), the repair's route took the non-default rule off one clock net after another and
+# had not ended after 40 minutes (trial grt_lock); with it the stage ended in 9 minutes at 4 threads with 43
+# congested gcells at those channel ends and 6 nets left for the detailed route's antenna passes (trial grt_antenna)
+repair_antennas -ratio_margin $antenna_ratio_margin -iterations 5 -allow_congestion
 
 # the regions come back with their members, which stayed locked in place, and legalization places the diodes
 global_route -start_incremental
@@ -88,25 +105,25 @@ detailed_placement -max_displacement {800 600}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/12_grt_congestion_final.rpt
+global_route -end_incremental -allow_congestion
+keep_congestion_report final
 global_connect
 check_placement -verbose
 puts "antenna: [check_antennas] nets over the limit after repair"
 
-# overflow left by the router, for the record; the reset trees and the tree's new buffers left a few
-# overflowed gcells at the AMP channels after every route, which the incremental routes stop on unless
-# congestion is allowed, and detailed routing and the sign-off's routing check judge what is left
-# the incremental routes write no report even where they warn of congestion (GRT-0115), so a missing report
-# is printed as such and not as a zero
-foreach file [list $flow_dir/12_grt_congestion.rpt $flow_dir/12_grt_congestion_repair.rpt $flow_dir/12_grt_congestion_final.rpt] {
+# overflow left by each route, for the record; the reset trees and the tree's new buffers leave a few overflowed
+# gcells at the ends of the AMP channels, which the incremental routes stop on unless congestion is allowed, and
+# detailed routing and the sign-off's routing check judge what is left; a route without a report is printed as
+# such, never as a zero
+foreach route $congestion_routes {
+  set file $flow_dir/12_grt_congestion_$route.rpt
   set count "no report"
   if {[file exists $file]} {
     set count [regexp -all -line {^violation type} [read [set channel [open $file]]]]
     close $channel
   }
-  puts "overflow: $count congested places in [file tail $file]"
+  puts "overflow: $count congested places after the $route route"
 }
-puts "overflow: $count congested places after the last route"
 
 write_guides $flow_dir/12_grt.guide
 estimate_parasitics -global_routing

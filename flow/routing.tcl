@@ -5,9 +5,11 @@
 # nets out through the channel ends on Metal3 and Metal5 alone, and at 0.4 on Metal3 the first route of
 # closing_10 left one track too few in 8 gcells at those ends (capacity 22 to 25, usage one more); 0.3 gives
 # each such gcell about two more Metal3 tracks, and the first route of that tree database then ends with none
-# (trial grt_m3; closing_8's database too). The route after drive repair still overflows there, since the
-# legalizer makes room for the new buffers in the full channel by moving cells across the macros
-set routing_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.05 Metal5 0.1}
+# (trial grt_m3; closing_8's database too). The routes after drive repair and antenna repair still left 43
+# gcells at those ends one track over (trial grt_antenna); Metal5 is free over the macros and 8% used, and with
+# no reserve on it every route of the stage ends without congestion and WNS -1.142 ns (trial grt_metal5;
+# Metal3 at 0.2 instead also ended without congestion but at -1.245 ns, trial grt_metal3)
+set routing_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.05 Metal5 0.0}
 # the routed parasitics read worse than the tree's estimate, so repair at global route aims a little higher
 set grt_setup_margin 0.05
 set antenna_ratio_margin 30
