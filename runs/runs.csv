@@ -88,3 +88,7 @@ grt_legalize,2026-12-25,"d73640b with Metal3 0.3 and the legalization after driv
 trial_f5,2026-12-25,"d73640b with Metal3 0.3 and rows on the pin-less edge of ACC0, AMP1 and AMP0 up to 5 um, with their own power grid halos (trial, not committed)",global route,-0.403,-1.081,0.053,,,,"make cts and global-route at 10 threads from synthesis: rows of the AMP channels 60% larger; cells in the channel between the AMP macros 43% of its rows after global placement, 54% after placement (closing_10: 71%), 75% after the tree (closing_10: 93%); placement WNS -0.274 ns, tree -0.403 ns at slow (lane 0's accumulate add); the first global route had not cleared its overflow after 66 extra iterations and one disabled non-default rule, since the channel's extra cells add routing there; stopped, not kept"
 grt_lock,2026-12-25,"20e8570 with the cells that drive repair did not add or resize locked while the new ones are legalized (tG), and every placed cell locked during antenna repair (tH); committed after it",global route,-1.116,-55.442,-0.435,34,,,"closing_10's tree database at 8 threads: drive repair -1.116 ns, the new buffers legalized with the largest move 235 um and no other cell moved; the incremental route after it ended with congestion in 34 gcells at the ends of the channel between the AMP macros and along AMP1's west end (262 unlocked), WNS -1.116 ns (-1.971 ns unlocked); antenna repair inserted 329 diodes and moved only the 85 it legalized, but the incremental route after it again disabled clock nets' non-default rules one by one (GRT-0273) and had not ended when the session's runs were stopped"
 ci_6db7a5d,2026-12-25,6db7a5d,make ci (placement),-0.092,,,,,,".ci/run in a clean clone with an empty HOME at 8 threads, 1,059 s: passed (model, bench, coverage, mutants beside the flow through placement, floorplan and scan check and its bad inputs, early sign-off run, gate-level runs and every own check on its bad inputs side by side, hand-off document checks)"
+grt_fullroute,2026-12-25,"a0eed1f with a full route in place of the incremental one after drive repair, the unchanged cells locked (tJ, tK; trial, not committed)",global route,,,,,,,"closing_10's tree database at 4 threads: drive repair as grt_lock (165 buffers, largest legalization move 235 um, WNS -1.116 ns); the full route after it had not removed the overflow after 50 extra iterations and then took non-default rules off clock nets one by one (GRT-0273); stopped after 10 minutes"
+grt_antenna,2026-12-25,"a0eed1f with antenna repair allowing congestion in its own routes (tI; committed in 4042934)",global route,-1.116,-57.089,-0.376,43,,,"closing_10's tree database at 4 threads, 9 minutes: first route 0 overflow, drive repair -1.116 ns, antenna repair ran its iterations (329 diodes and 197 jumpers in the first) instead of stalling; the stage ended with 43 gcells one track over at the two ends of the channel between the AMP macros (AMP0 read and write data, collar, peak, reset bypass and lane clock nets) and 6 nets over the antenna limit"
+grt_metal3,2026-12-25,"grt_antenna with Metal3 reserve 0.2 instead of 0.3 (tL; trial, not committed)",global route,-1.245,-62.707,-0.556,0,,,"closing_10's tree database at 4 threads, 5 minutes: every route ended without congestion, antenna 5 nets, but WNS -1.444 ns after the first route and -1.245 ns after the stage (grt_antenna -1.116 ns)"
+grt_metal5,2026-12-25,"grt_antenna with Metal5 reserve 0.0 instead of 0.1 (tM; committed in 4042934)",global route,-1.142,-51.640,-0.407,0,,,"closing_10's tree database at 4 threads, 5 minutes: first route 0 overflow after 7 extra iterations, drive repair 148 buffers in 170 nets, antenna repair 323 diodes and 172 jumpers in its first iteration and none left at its end; every route ended without congestion, 3 nets over the antenna limit after the last route, WNS -1.142 ns; Metal3 and Metal5 at 0.2 and 0.0 together (tN) also ended without congestion, at -1.217 ns"
