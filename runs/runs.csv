@@ -92,3 +92,4 @@ grt_fullroute,2026-12-25,"a0eed1f with a full route in place of the incremental 
 grt_antenna,2026-12-25,"a0eed1f with antenna repair allowing congestion in its own routes (tI; committed in 4042934)",global route,-1.116,-57.089,-0.376,43,,,"closing_10's tree database at 4 threads, 9 minutes: first route 0 overflow, drive repair -1.116 ns, antenna repair ran its iterations (329 diodes and 197 jumpers in the first) instead of stalling; the stage ended with 43 gcells one track over at the two ends of the channel between the AMP macros (AMP0 read and write data, collar, peak, reset bypass and lane clock nets) and 6 nets over the antenna limit"
 grt_metal3,2026-12-25,"grt_antenna with Metal3 reserve 0.2 instead of 0.3 (tL; trial, not committed)",global route,-1.245,-62.707,-0.556,0,,,"closing_10's tree database at 4 threads, 5 minutes: every route ended without congestion, antenna 5 nets, but WNS -1.444 ns after the first route and -1.245 ns after the stage (grt_antenna -1.116 ns)"
 grt_metal5,2026-12-25,"grt_antenna with Metal5 reserve 0.0 instead of 0.1 (tM; committed in 4042934)",global route,-1.142,-51.640,-0.407,0,,,"closing_10's tree database at 4 threads, 5 minutes: first route 0 overflow after 7 extra iterations, drive repair 148 buffers in 170 nets, antenna repair 323 diodes and 172 jumpers in its first iteration and none left at its end; every route ended without congestion, 3 nets over the antenna limit after the last route, WNS -1.142 ns; Metal3 and Metal5 at 0.2 and 0.0 together (tN) also ended without congestion, at -1.217 ns"
+ci_584e3be,2026-12-25,584e3be,make ci (placement),-0.092,-0.229,,,,,".ci/run in a clean clone with an empty HOME at 3 threads beside closing_11 at 12 threads, 1,626 s: passed (coverage 3 of 3 items, mutants 2 of 2 items in 1,173 s, the early sign-off and the gate-level runs with their bad inputs); a first attempt under env -i stopped in synthesis since FLOW_HOME was not set, which the machine's environment sets"
