@@ -93,3 +93,7 @@ grt_antenna,2026-12-25,"a0eed1f with antenna repair allowing congestion in its o
 grt_metal3,2026-12-25,"grt_antenna with Metal3 reserve 0.2 instead of 0.3 (tL; trial, not committed)",global route,-1.245,-62.707,-0.556,0,,,"closing_10's tree database at 4 threads, 5 minutes: every route ended without congestion, antenna 5 nets, but WNS -1.444 ns after the first route and -1.245 ns after the stage (grt_antenna -1.116 ns)"
 grt_metal5,2026-12-25,"grt_antenna with Metal5 reserve 0.0 instead of 0.1 (tM; committed in 4042934)",global route,-1.142,-51.640,-0.407,0,,,"closing_10's tree database at 4 threads, 5 minutes: first route 0 overflow after 7 extra iterations, drive repair 148 buffers in 170 nets, antenna repair 323 diodes and 172 jumpers in its first iteration and none left at its end; every route ended without congestion, 3 nets over the antenna limit after the last route, WNS -1.142 ns; Metal3 and Metal5 at 0.2 and 0.0 together (tN) also ended without congestion, at -1.217 ns"
 ci_584e3be,2026-12-25,584e3be,make ci (placement),-0.092,-0.229,,,,,".ci/run in a clean clone with an empty HOME at 3 threads beside closing_11 at 12 threads, 1,626 s: passed (coverage 3 of 3 items, mutants 2 of 2 items in 1,173 s, the early sign-off and the gate-level runs with their bad inputs); a first attempt under env -i stopped in synthesis since FLOW_HOME was not set, which the machine's environment sets"
+closing_11,2026-12-25,4042934,ECO round 1,-1.010,-35.309,-0.200,0,0,,"ECO_ROUNDS=3 make -k signoff THREADS=12 in a clean clone beside the locked limits, 14:10 to 17:57, stopped in ECO round 1 since it could not reach the sign-off within the session: synthesis to global route 1,090 s (placement -0.092 ns, tree -0.018 ns, hold +0.049 / +0.023 ns, global route -1.142 ns with no congestion after any route and 3 nets over the antenna limit); detailed route 5,532 s, 0 markers, antenna 42, 6, 0 nets after passes 1 to 3; ECO views on max RC before the ECO: func slow setup -1.010 ns, hold -0.200 ns (figures in this row); round 1 lagged 136 registers in 71 groups, 224 sizes, 684 hold chains, 1,041 cells added, 2,264 nets rerouted; its antenna passes left 95, 36, 23 nets, each pass's detailed route about 35 minutes"
+eco_lock,2026-12-25,"4042934 with every placed cell locked during the ECO stage's antenna repair (eA; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: the same edits, 95 nets over the antenna limit after the round's route, and the detailed route of the first antenna pass took the same course as in closing_11 (12,583, 1,856, 1,461, 315, 156, 80, 55 violations), since the repair's legalization had placed only its 122 diodes there as well; stopped"
+eco_metal5,2026-12-25,"eco_lock with the Metal5 reserve at 0.1 in the ECO stage (eB; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: 88 nets over the antenna limit after the round's route (95 at 0.0), and the first antenna pass's route started from 12,562 violations; stopped"
+eco_antenna_grt,2026-12-25,"eco_lock with antenna repair on the round's global routes before its detailed route (eC; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 8 threads: the repair found 89 violations on the global routes (95 after the detailed route without it), placed 203 diodes, 22 jumpers and 1 more diode and ended with 0; the detailed route then stopped with DRT-1231 on 7 pins without an access point (flop SCD pins and a clock buffer output next to the new diodes, all cells locked while they were placed)"

@@ -6,7 +6,7 @@ Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built i
 
 ## Targets and results
 
-Nothing is signed off. The figures come from run `closing_8`: one uninterrupted `ECO_ROUNDS=2 make -k signoff THREADS=12` (01:46 to 06:05) in a clone beside the locked limits that started at commit 7597eb2 and was moved forward to 30202d8 (the ECO stage's clock lag) before make reached the ECO stage, and to 2b44424 (the pending list) before the sign-off. The stages before the ECO read the same files in all three commits. Its sign-off gave **SIGNOFF FAIL with 28 checks passed**, the lock compared; the only failed check is slack, on 7 endpoints of func setup at slow. `signoff run --release` on the same build gave SIGNOFF FAIL on slack and record (`runs/release_1_0.rst`). The own checks pass but the shift IR drop at the fast corner. `runs/closure.rst` ("Sixth round") gives the causes, `runs/runs.csv` every run. The ECO stage of commit acf6b2f, run again on `closing_8`'s routed database (`closing_8_eco2`, not a clean clone), passes the sign-off's slack, clocks and electrical checks in a partial run (func setup at slow +0.072 ns); the gated stagger of commit 6f89158 has no routed run yet: its closing run `closing_10` (commit d73640b) stopped in global route, where drive repair congests the channel between the AMP macros ("State", and `runs/closure.rst`, "Seventh round").
+Nothing is signed off. The figures come from run `closing_8`: one uninterrupted `ECO_ROUNDS=2 make -k signoff THREADS=12` (01:46 to 06:05) in a clone beside the locked limits that started at commit 7597eb2 and was moved forward to 30202d8 (the ECO stage's clock lag) before make reached the ECO stage, and to 2b44424 (the pending list) before the sign-off. The stages before the ECO read the same files in all three commits. Its sign-off gave **SIGNOFF FAIL with 28 checks passed**, the lock compared; the only failed check is slack, on 7 endpoints of func setup at slow. `signoff run --release` on the same build gave SIGNOFF FAIL on slack and record (`runs/release_1_0.rst`). The own checks pass but the shift IR drop at the fast corner. `runs/closure.rst` ("Sixth round") gives the causes, `runs/runs.csv` every run. The ECO stage of commit acf6b2f, run again on `closing_8`'s routed database (`closing_8_eco2`, not a clean clone), passes the sign-off's slack, clocks and electrical checks in a partial run (func setup at slow +0.072 ns); the gated stagger of commit 6f89158 has no routed run yet: its closing run `closing_10` (commit d73640b) stopped in global route, where drive repair congests the channel between the AMP macros (`runs/closure.rst`, "Seventh round"), and `closing_11` (commit 4042934) routed it clean and was stopped in the ECO stage's antenna passes ("State", and `runs/closure.rst`, "Eighth round").
 
 | target | specification | measured (`closing_8`) | source |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Closed: the specification, interface manual and plan review table (`doc/`), the 
 
 Open in `closing_8`: func setup at slow, -0.188 ns on 7 endpoints, a path through 126 to 180 fF nets that the ECO stage's views read at nominal RC while the sign-off reads max RC at the slow corner (1.12 times the capacitance); and the shift drop at the fast corner (2.39% VDD, 2.21% VSS), where the delay step shrinks to about 4 ns and three groups switch in one 10 ns window. The setup miss is no longer listed in `signoff/pending`, because the sign-off fails a row under which nothing fails and the head's ECO stage passes it on `closing_8`'s database (`closing_8_eco2`); it stays open here until a closing run passes it.
 
-Open at the head: the flow has no run past global route on the gated stagger's placement (`closing_10`), where the repair at global route congests the channel between the AMP macros; four attempts did not clear it; the last, legalizing only the cells that the repairs add, removes the blow-up but leaves 34 congested gcells, and the route after antenna repair still stalls (`runs/closure.rst`, "Seventh round", with what was not tried).
+Open at the head: the flow routes the gated stagger's placement clean but has no run past ECO round 1. Commit 4042934 clears global route (no Metal5 reserve, antenna repair allowing congestion): in `closing_11`, a clean clone at 12 threads, every global route ended without congestion (WNS -1.142 ns) and the detailed route with 0 markers and no antenna violation; its ECO stage's first round then left 95, 36 and 23 nets over the antenna limit after its first three passes, about 35 minutes each, and the run was stopped at 17:57 since it could no longer reach the sign-off within the session. Three attempts at those passes did not shorten them (`runs/closure.rst`, "Eighth round", with what was not tried).
 
 What changed in and since `closing_8`:
 
@@ -56,8 +56,9 @@ What changed in and since `closing_8`:
 | fe3a249 | `make ci` runs the bench beside the flow and the gate-level runs side by side | `ci_d73640b`: `.ci/run` in a clean clone, 3 threads beside `closing_10` | passed in 1,337 s (33 min one after another before) |
 | 20e8570 | Metal3 keeps 0.3 of its tracks in reserve at global route, not 0.4 | trials on the tree databases of `closing_10` and `closing_8` | first route without overflow on both (WNS -1.116 ns against -1.412 ns; `closing_8`'s stage -1.048 against -1.104 ns); the route after drive repair on `closing_10`'s still congests (262 gcells) |
 | a0eed1f | global route: the cells that drive repair did not add or resize stay locked while the new ones are legalized, and every placed cell while antenna repair places its diodes | `grt_lock`: the stage on `closing_10`'s tree database at 8 threads | no old cell moves; after drive repair 34 congested gcells and WNS -1.116 ns (262 and -1.971 ns unlocked); the route after antenna repair still stalls on non-default rules and was stopped |
+| 4042934 | global route: no track reserve on Metal5; antenna repair allows congestion in its own routes; each route's congestion report under its own name | trials on `closing_10`'s tree database (`grt_antenna`, `grt_metal5`), then `closing_11`: `ECO_ROUNDS=3 make -k signoff THREADS=12` in a clean clone beside the locked limits | no congestion after any global route (43 gcells before), WNS -1.142 ns; detailed route 0 markers, antenna 0 after 3 passes; stopped in ECO round 1, whose antenna passes took about 35 minutes each (95, 36, 23 nets) |
 
-Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), and for the congestion of `closing_10` a full route after drive repair, rows on the AMP macros' pin-less edges and a held legalization (trials `grt_reroute`, `trial_f5`, `grt_legalize`), all in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
+Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), for the congestion of `closing_10` a full route after drive repair, rows on the AMP macros' pin-less edges, a held legalization and Metal3 at 0.2 (trials `grt_reroute`, `grt_fullroute`, `trial_f5`, `grt_legalize`, `grt_metal3`), and for the ECO stage's antenna passes a locked repair, Metal5 at 0.1 and a repair on the global routes (trials `eco_lock`, `eco_metal5`, `eco_antenna_grt`), all in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
 
 ## Layout of the repository
 
@@ -94,4 +95,4 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
 | `make bench` | runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` |
 
-`make ci` took 18 minutes (1,059 s) on a clean clone of commit 6db7a5d with an empty HOME, at 8 threads on this machine (15 cores), and 22 minutes (1,337 s) on commit d73640b at 3 threads beside a closing run at 12 threads; it runs the bench beside the flow through placement, and the gate-level runs and bad inputs side by side (`CI_JOBS`, default the thread count). Run one after another, the same steps took 33 minutes (1,983 s) at 6 threads on commit 6f89158. `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
+`make ci` took 18 minutes (1,059 s) on a clean clone of commit 6db7a5d with an empty HOME, at 8 threads on this machine (15 cores), and 27 minutes (1,626 s) on commit 584e3be at 3 threads beside a closing run at 12 threads; it runs the bench beside the flow through placement, and the gate-level runs and bad inputs side by side (`CI_JOBS`, default the thread count). Run one after another, the same steps took 33 minutes (1,983 s) at 6 threads on commit 6f89158. `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
