@@ -97,3 +97,5 @@ closing_11,2026-12-25,4042934,ECO round 1,-1.010,-35.309,-0.200,0,0,,"ECO_ROUNDS
 eco_lock,2026-12-25,"4042934 with every placed cell locked during the ECO stage's antenna repair (eA; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: the same edits, 95 nets over the antenna limit after the round's route, and the detailed route of the first antenna pass took the same course as in closing_11 (12,583, 1,856, 1,461, 315, 156, 80, 55 violations), since the repair's legalization had placed only its 122 diodes there as well; stopped"
 eco_metal5,2026-12-25,"eco_lock with the Metal5 reserve at 0.1 in the ECO stage (eB; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: 88 nets over the antenna limit after the round's route (95 at 0.0), and the first antenna pass's route started from 12,562 violations; stopped"
 eco_antenna_grt,2026-12-25,"eco_lock with antenna repair on the round's global routes before its detailed route (eC; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 8 threads: the repair found 89 violations on the global routes (95 after the detailed route without it), placed 203 diodes, 22 jumpers and 1 more diode and ended with 0; the detailed route then stopped with DRT-1231 on 7 pins without an access point (flop SCD pins and a clock buffer output next to the new diodes, all cells locked while they were placed)"
+eco_antenna_free,2026-12-25,"4042934 with antenna repair on the ECO round's global routes before its detailed route, no cell locked (eD; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: the repair's first iteration as eco_antenna_grt (89 violations, 203 diodes, 22 jumpers), its second found 84 again after the legalization moved cells and placed 328 diodes, and it ended with 0; the detailed route then stopped with DRT-1231 on one pin (u_frame.frame_count[13] scan input)"
+eco_antenna_jumper,2026-12-25,"4042934 with jumper-only antenna repair on the ECO round's global routes (eF; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: 89 violations in each of the five iterations and no jumper inserted; the detailed route then stopped with DRT-1231 on the same seven pins as eco_antenna_grt, so that error follows from the repair's run before the route and not from its diodes"

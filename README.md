@@ -58,7 +58,7 @@ What changed in and since `closing_8`:
 | a0eed1f | global route: the cells that drive repair did not add or resize stay locked while the new ones are legalized, and every placed cell while antenna repair places its diodes | `grt_lock`: the stage on `closing_10`'s tree database at 8 threads | no old cell moves; after drive repair 34 congested gcells and WNS -1.116 ns (262 and -1.971 ns unlocked); the route after antenna repair still stalls on non-default rules and was stopped |
 | 4042934 | global route: no track reserve on Metal5; antenna repair allows congestion in its own routes; each route's congestion report under its own name | trials on `closing_10`'s tree database (`grt_antenna`, `grt_metal5`), then `closing_11`: `ECO_ROUNDS=3 make -k signoff THREADS=12` in a clean clone beside the locked limits | no congestion after any global route (43 gcells before), WNS -1.142 ns; detailed route 0 markers, antenna 0 after 3 passes; stopped in ECO round 1, whose antenna passes took about 35 minutes each (95, 36, 23 nets) |
 
-Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), for the congestion of `closing_10` a full route after drive repair, rows on the AMP macros' pin-less edges, a held legalization and Metal3 at 0.2 (trials `grt_reroute`, `grt_fullroute`, `trial_f5`, `grt_legalize`, `grt_metal3`), and for the ECO stage's antenna passes a locked repair, Metal5 at 0.1 and a repair on the global routes (trials `eco_lock`, `eco_metal5`, `eco_antenna_grt`), all in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
+Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), for the congestion of `closing_10` a full route after drive repair, rows on the AMP macros' pin-less edges, a held legalization and Metal3 at 0.2 (trials `grt_reroute`, `grt_fullroute`, `trial_f5`, `grt_legalize`, `grt_metal3`), and for the ECO stage's antenna passes a locked repair, Metal5 at 0.1 and a repair on the global routes (trials `eco_lock`, `eco_metal5`, `eco_antenna_grt`, `eco_antenna_free`, `eco_antenna_jumper`), all in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
 
 ## Layout of the repository
 
