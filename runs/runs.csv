@@ -99,3 +99,4 @@ eco_metal5,2026-12-25,"eco_lock with the Metal5 reserve at 0.1 in the ECO stage 
 eco_antenna_grt,2026-12-25,"eco_lock with antenna repair on the round's global routes before its detailed route (eC; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 8 threads: the repair found 89 violations on the global routes (95 after the detailed route without it), placed 203 diodes, 22 jumpers and 1 more diode and ended with 0; the detailed route then stopped with DRT-1231 on 7 pins without an access point (flop SCD pins and a clock buffer output next to the new diodes, all cells locked while they were placed)"
 eco_antenna_free,2026-12-25,"4042934 with antenna repair on the ECO round's global routes before its detailed route, no cell locked (eD; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: the repair's first iteration as eco_antenna_grt (89 violations, 203 diodes, 22 jumpers), its second found 84 again after the legalization moved cells and placed 328 diodes, and it ended with 0; the detailed route then stopped with DRT-1231 on one pin (u_frame.frame_count[13] scan input)"
 eco_antenna_jumper,2026-12-25,"4042934 with jumper-only antenna repair on the ECO round's global routes (eF; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: 89 violations in each of the five iterations and no jumper inserted; the detailed route then stopped with DRT-1231 on the same seven pins as eco_antenna_grt, so that error follows from the repair's run before the route and not from its diodes"
+shift_ir_route11,2026-12-25,"4042934 (closing_11's routed database before the ECO stage, with a SPEF from the ECO stage's extraction step)",shift IR (own check),,,,,,,"make final-shift-ir FINAL_ODB=build/flow/13_route.odb FINAL_SPEF=build/probe/13_route.spef at 14 threads, 12 minutes: passed; VDD 1.76% at fast (groups 0 and 1 in one 10 ns window, 85.95 mA) and 1.28% at slow, VSS 1.80% at fast (groups 2 and 3, 107.64 mA) and 1.69% at slow, limit 2% (closing_8's final netlist: 2.39% and 2.21% at fast); the ECO stage's hold cells are not in this database"

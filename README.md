@@ -41,7 +41,7 @@ Closed: the specification, interface manual and plan review table (`doc/`), the 
 
 Open in `closing_8`: func setup at slow, -0.188 ns on 7 endpoints, a path through 126 to 180 fF nets that the ECO stage's views read at nominal RC while the sign-off reads max RC at the slow corner (1.12 times the capacitance); and the shift drop at the fast corner (2.39% VDD, 2.21% VSS), where the delay step shrinks to about 4 ns and three groups switch in one 10 ns window. The setup miss is no longer listed in `signoff/pending`, because the sign-off fails a row under which nothing fails and the head's ECO stage passes it on `closing_8`'s database (`closing_8_eco2`); it stays open here until a closing run passes it.
 
-Open at the head: the flow routes the gated stagger's placement clean but has no run past ECO round 1. Commit 4042934 clears global route (no Metal5 reserve, antenna repair allowing congestion): in `closing_11`, a clean clone at 12 threads, every global route ended without congestion (WNS -1.142 ns) and the detailed route with 0 markers and no antenna violation; its ECO stage's first round then left 95, 36 and 23 nets over the antenna limit after its first three passes, about 35 minutes each, and the run was stopped at 17:57 since it could no longer reach the sign-off within the session. Three attempts at those passes did not shorten them (`runs/closure.rst`, "Eighth round", with what was not tried).
+Open at the head: the flow routes the gated stagger's placement clean but has no run past ECO round 1. Commit 4042934 clears global route (no Metal5 reserve, antenna repair allowing congestion): in `closing_11`, a clean clone at 12 threads, every global route ended without congestion (WNS -1.142 ns) and the detailed route with 0 markers and no antenna violation; its ECO stage's first round then left 95, 36 and 23 nets over the antenna limit after its first three passes, about 35 minutes each, and the run was stopped at 17:57 since it could no longer reach the sign-off within the session. Three attempts at those passes did not shorten them (`runs/closure.rst`, "Eighth round", with what was not tried). On `closing_11`'s routed database, before the ECO stage, the own shift IR check passes with the gated stagger: 1.76% VDD and 1.80% VSS at fast, 1.28% and 1.69% at slow (probe `shift_ir_route11`); the final netlist's figure is still to be measured.
 
 What changed in and since `closing_8`:
 
