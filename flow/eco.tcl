@@ -657,6 +657,24 @@ set cluster_span 200
 # rounds go on while some class improves, up to this many: in closing_8_eco the second round still took func
 # slow setup from -0.297 to -0.186 ns and left 13 hold endpoints under the margin at fast
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
+# fill, the router's markers and the antenna count, then the stage's database
+proc finish_routing {label} {
+  global flow_dir fill_cells
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  set markers 0
+  if {[file exists $flow_dir/13_eco_drc.rpt]} {
+    set channel [open $flow_dir/13_eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
+  puts "route: $markers router markers after $label"
+  puts "antenna: [check_antennas] nets over the limit after $label"
+  check_clock_pins 13_eco
+  save_stage 13_eco
+}
+
 set tie_count 0
 set unplaceable [dict create]
 set changed_any 0
@@ -1100,34 +1118,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   detailed_route -output_drc $flow_dir/13_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-  # each reroute can break the rule on other nets, so repair and route again until none is left
-  for {set pass 1} {$pass <= $antenna_passes} {incr pass} {
-    set violations [check_antennas]
-    puts "antenna: $violations nets over the limit after eco round $round, routing pass $pass"
-    if {$violations == 0 || $pass == $antenna_passes} {
-      break
-    }
-    lift_regions
-    repair_antennas -ratio_margin $antenna_ratio_margin
-    restore_regions
-    keep_regions
-    global_connect
-    detailed_route -output_drc $flow_dir/13_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  }
-
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  set markers 0
-  if {[file exists $flow_dir/13_eco_drc.rpt]} {
-    set channel [open $flow_dir/13_eco_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-  }
-  puts "route: $markers router markers after eco round $round"
-  puts "antenna: [check_antennas] nets over the limit after eco round $round"
-  check_clock_pins 13_eco
-  save_stage 13_eco
+  # the antenna passes wait for the last round (below): each pass reroutes every net that takes a diode, and in
+  # closing_11 the first round's passes started from 12,583, 8,038 and 4,504 router violations and took about
+  # 35 minutes each, while the next round's edits and reroute would break the rule on other nets again
+  finish_routing "eco round $round"
 
   set previous $tag
   set tag round$round
@@ -1155,7 +1149,28 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 }
 
-if {!$changed_any} {
+# the antenna passes on the last round's routes: each reroute can break the rule on other nets, so repair and
+# route again until none is left; the diodes come after the last views, which read 1.1 fF less per diode (the kit's slow Liberty)
+if {$changed_any} {
+  set violations [check_antennas]
+  if {$violations > 0} {
+    remove_fillers
+    for {set pass 1} {$pass <= $antenna_passes} {incr pass} {
+      puts "antenna: $violations nets over the limit after the last eco round, routing pass $pass"
+      if {$violations == 0 || $pass == $antenna_passes} {
+        break
+      }
+      lift_regions
+      repair_antennas -ratio_margin $antenna_ratio_margin
+      restore_regions
+      keep_regions
+      global_connect
+      detailed_route -output_drc $flow_dir/13_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+      set violations [check_antennas]
+    }
+    finish_routing "the antenna passes"
+  }
+} else {
   check_clock_pins 13_eco
   save_stage 13_eco
 }
