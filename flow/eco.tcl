@@ -49,7 +49,9 @@ if {[info exists ::env(ECO_STEP)]} {
   read_spef [file rootname $::env(ECO_SPEF)]_[expr {$corner eq "slow" ? "max" : "min"}].spef
 
   # clock lag candidates: the setup room after each listed register, and the hold and removal room at its
-  # data and reset pins
+  # data, scan data and reset pins; the scan data pin counts in shift, where a lag on
+  # u_unmix.g_field[1].field_q[4], whose scan input these views had not read, took its shift hold at slow
+  # to -0.536 ns, where round 2's view had not listed that pin (closing_11_eco, round 3)
   if {[string match lag* $tag]} {
     set channel [open $eco_dir/${tag}_registers.txt]
     set names [split [string trim [read $channel]] \n]
@@ -64,7 +66,7 @@ if {[info exists ::env(ECO_STEP)]} {
         if {[get_property $pin direction] eq "output"} {
           set slack [get_property $pin slack_max]
           set after [expr {[string is double -strict $slack] ? min($after, $slack) : $after}]
-        } elseif {$kind in {D RESET_B SET_B}} {
+        } elseif {$kind in {D SCD RESET_B SET_B}} {
           set slack [get_property $pin slack_min]
           set before [expr {[string is double -strict $slack] ? min($before, $slack) : $before}]
         }
