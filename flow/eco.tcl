@@ -1151,25 +1151,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 }
 
-# the antenna passes on the last round's routes: each reroute can break the rule on other nets, so repair and
-# route again until none is left; the diodes come after the last views, which read 1.1 fF less per diode (the kit's slow Liberty)
+# the antenna passes on the last round's routes; the diodes come after the last views, which read 1.1 fF
+# less per diode (the kit's slow Liberty)
 if {$changed_any} {
-  set violations [check_antennas]
-  if {$violations > 0} {
+  if {[check_antennas] > 0} {
     remove_fillers
-    for {set pass 1} {$pass <= $antenna_passes} {incr pass} {
-      puts "antenna: $violations nets over the limit after the last eco round, routing pass $pass"
-      if {$violations == 0 || $pass == $antenna_passes} {
-        break
-      }
-      lift_regions
-      repair_antennas -ratio_margin $antenna_ratio_margin
-      restore_regions
-      keep_regions
-      global_connect
-      detailed_route -output_drc $flow_dir/13_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-      set violations [check_antennas]
-    }
+    repair_antenna_passes "the last eco round, routing" $flow_dir/13_eco_drc.rpt
     finish_routing "the antenna passes"
   }
 } else {

@@ -16,6 +16,26 @@ set antenna_ratio_margin 30
 # antenna repair and reroute passes after each detailed route
 set antenna_passes 6
 
+# a diode and another pass while the routed wires still break an antenna rule; each reroute can break the
+# rule on other nets, so the passes go on until none is left or the passes run out
+proc repair_antenna_passes {label drc_file} {
+  global antenna_passes antenna_ratio_margin route_end_iteration
+  set violations [check_antennas]
+  for {set pass 1} {$pass <= $antenna_passes} {incr pass} {
+    puts "antenna: $violations nets over the limit after $label pass $pass"
+    if {$violations == 0 || $pass == $antenna_passes} {
+      break
+    }
+    lift_regions
+    repair_antennas -ratio_margin $antenna_ratio_margin
+    restore_regions
+    keep_regions
+    global_connect
+    detailed_route -output_drc $drc_file -droute_end_iter $route_end_iteration -verbose 1
+    set violations [check_antennas]
+  }
+}
+
 
 # routing and fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
