@@ -100,3 +100,11 @@ eco_antenna_grt,2026-12-25,"eco_lock with antenna repair on the round's global r
 eco_antenna_free,2026-12-25,"4042934 with antenna repair on the ECO round's global routes before its detailed route, no cell locked (eD; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: the repair's first iteration as eco_antenna_grt (89 violations, 203 diodes, 22 jumpers), its second found 84 again after the legalization moved cells and placed 328 diodes, and it ended with 0; the detailed route then stopped with DRT-1231 on one pin (u_frame.frame_count[13] scan input)"
 eco_antenna_jumper,2026-12-25,"4042934 with jumper-only antenna repair on the ECO round's global routes (eF; trial, not committed)",ECO round 1,,,,,,,"ECO stage on closing_11's routed database at 7 threads: 89 violations in each of the five iterations and no jumper inserted; the detailed route then stopped with DRT-1231 on the same seven pins as eco_antenna_grt, so that error follows from the repair's run before the route and not from its diodes"
 shift_ir_route11,2026-12-25,"4042934 (closing_11's routed database before the ECO stage, with a SPEF from the ECO stage's extraction step)",shift IR (own check),,,,,,,"make final-shift-ir FINAL_ODB=build/flow/13_route.odb FINAL_SPEF=build/probe/13_route.spef at 14 threads, 12 minutes: passed; VDD 1.76% at fast (groups 0 and 1 in one 10 ns window, 85.95 mA) and 1.28% at slow, VSS 1.80% at fast (groups 2 and 3, 107.64 mA) and 1.69% at slow, limit 2% (closing_8's final netlist: 2.39% and 2.21% at fast); the ECO stage's hold cells are not in this database"
+eco_snapshot,2026-12-25,"e5fdde6 (the flow of 4042934) with a stop after ECO round 1's detailed route, the antenna report and the database written (eG; trial, not committed)",ECO round 1,,,,,0,,"ECO stage on a copy of closing_11's build at 12 threads: repeated closing_11's round 1 (136 lags, 684 hold chains, 2,264 nets, 95 nets over the antenna limit); of the 95 nets 43 have a pin on an added or resized cell and 52 none (wires moved by the router's search and repair), median half-perimeter 433 um against 18 um for all nets; 113 pins over, 87 on Metal3 and 85 on Metal4, 30 memory inputs"
+eco_diode_wired,2026-12-25,"two diodes at each of eco_snapshot's 113 pins, connected with the routed wires kept, then the detailed route (eH; trial, not committed)",ECO antenna pass,,,,,1169,,"12 threads: the router began with 1,169 Metal1 and Metal2 spacing violations and changed no wire in two iterations (same wire length and via count); stopped"
+eco_pass_m30,2026-12-25,"the flow's antenna pass (repair_antennas -ratio_margin 30, detailed route) on eco_snapshot's database (eH; trial, not committed)",ECO antenna pass,,,,,0,,"3 threads beside closing_11_eco: 221 diodes, 5,474 violations at the first iteration, 0 after the fourth, 2,307 s; 13 nets left over the limit, 12 of them repaired by the pass (closing_11's pass at 12 threads: 12,583 violations first, 36 nets left)"
+eco_pass2_m30,2026-12-25,"a second pass on eco_pass_m30's database, margin 30 (eH; trial, not committed)",ECO antenna pass,,,,,0,,"3 threads: 24 diodes, 1,814 violations at the first iteration, 2,022 s; 8 nets left, all repaired by both passes"
+eco_pass2_m50,2026-12-25,"the same second pass with margin 50 (eH; trial, not committed)",ECO antenna pass,,,,,0,,"3 threads: the same 24 diodes, the same route course and the same 8 nets as margin 30, 2,283 s (pin access 767 s); every diode of those nets lies 158 to 1,245 um from its pin (AMP0 channel and collar, lane 4 collar, peak unit, two long wire buffers); cumulative ratios 227 to 639 against 200"
+closing_11_eco,2026-12-25,7049de7 (in the closing_11 clone; the stages to detailed route from closing_11 at 4042934 with the same inputs),ECO antenna pass 2 (stopped),-0.478,-1.448,-0.536,0,0,,"ECO_ROUNDS=3 make -k signoff THREADS=12 from 20:22; ECO views on max RC after rounds 1, 2, 3: func slow setup -1.287, -0.518, -0.478 ns; func hold slow/fast -0.309/-0.350, -0.132/-0.222, +0.139/+0.026 ns; shift hold slow/fast -0.586/-0.541, -0.131/-0.088, -0.536/-0.165 ns (a round-3 lag on u_unmix.g_field[1].field_q[4], whose scan input the lag views did not read); rounds 19, 19 and 37 min; antenna 99 nets after round 3, first pass 61 min of detailed route (227 diodes, 15,816 violations first) leaving 43; stopped at 22:45 in the second pass, since the sign-off could not end in the session"
+shift_ir_eco11,2026-12-25,"7049de7 (closing_11_eco's database after ECO round 3, with the round's SPEF)",shift IR (own check),,,,,,,"make final-hold-share and final-shift-ir FINAL_ODB=build/probe11e/13_eco_round3.odb FINAL_SPEF=build/probe11e/round3.spef at 3 threads: hold share 3.48% (2,255 cells, 1,126 of them ECO hold cells), passed; shift IR passed, VDD 1.76% at fast (window 1, groups 0 and 1, 87.39 mA) and 1.29% at slow, VSS 1.83% at fast (window 2, groups 2 and 3, 110.12 mA) and 1.73% at slow; limit 2%; the antenna passes' diodes are not in this database"
+eco_scd,2026-12-25,"1786c5f (the ECO stage on a copy of closing_11's build; eJ, trial)",ECO round 3 (stopped),-0.553,-7.224,-0.054,0,0,,"ECO_ROUNDS=3 at 12 threads from 22:46: round 1 lagged 111 of 136 registers (25 without room at their scan data pin), 983 cells, 2,200 nets; views after round 1: func slow setup -0.718 ns (AMP0 A_ADDR[7] behind a hold cell 232 um from the pin), func hold +0.038/-0.116, shift hold -0.000/-0.124 ns at slow/fast; round 2 (23:03 to 23:55, two guide-tile iterations of the detailed route on one thread for 17 minutes each): func slow setup -0.553 ns (unmixer g_field registers, lane 5 wr_data), func hold +0.059/-0.054, shift hold +0.188/+0.008, capture hold +0.141/-0.054 ns, 94 nets over the antenna limit; round 3 found 22 of 29 registers without room for a lag; stopped in round 3's detailed route"

@@ -6,7 +6,7 @@ Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built i
 
 ## Targets and results
 
-Nothing is signed off. The figures come from run `closing_8`: one uninterrupted `ECO_ROUNDS=2 make -k signoff THREADS=12` (01:46 to 06:05) in a clone beside the locked limits that started at commit 7597eb2 and was moved forward to 30202d8 (the ECO stage's clock lag) before make reached the ECO stage, and to 2b44424 (the pending list) before the sign-off. The stages before the ECO read the same files in all three commits. Its sign-off gave **SIGNOFF FAIL with 28 checks passed**, the lock compared; the only failed check is slack, on 7 endpoints of func setup at slow. `signoff run --release` on the same build gave SIGNOFF FAIL on slack and record (`runs/release_1_0.rst`). The own checks pass but the shift IR drop at the fast corner. `runs/closure.rst` ("Sixth round") gives the causes, `runs/runs.csv` every run. The ECO stage of commit acf6b2f, run again on `closing_8`'s routed database (`closing_8_eco2`, not a clean clone), passes the sign-off's slack, clocks and electrical checks in a partial run (func setup at slow +0.072 ns); the gated stagger of commit 6f89158 has no routed run yet: its closing run `closing_10` (commit d73640b) stopped in global route, where drive repair congests the channel between the AMP macros (`runs/closure.rst`, "Seventh round"), and `closing_11` (commit 4042934) routed it clean and was stopped in the ECO stage's antenna passes ("State", and `runs/closure.rst`, "Eighth round").
+Nothing is signed off. The figures come from run `closing_8`: one uninterrupted `ECO_ROUNDS=2 make -k signoff THREADS=12` (01:46 to 06:05) in a clone beside the locked limits that started at commit 7597eb2 and was moved forward to 30202d8 (the ECO stage's clock lag) before make reached the ECO stage, and to 2b44424 (the pending list) before the sign-off. The stages before the ECO read the same files in all three commits. Its sign-off gave **SIGNOFF FAIL with 28 checks passed**, the lock compared; the only failed check is slack, on 7 endpoints of func setup at slow. `signoff run --release` on the same build gave SIGNOFF FAIL on slack and record (`runs/release_1_0.rst`). The own checks pass but the shift IR drop at the fast corner. `runs/closure.rst` ("Sixth round") gives the causes, `runs/runs.csv` every run. The ECO stage of commit acf6b2f, run again on `closing_8`'s routed database (`closing_8_eco2`, not a clean clone), passes the sign-off's slack, clocks and electrical checks in a partial run (func setup at slow +0.072 ns); the gated stagger of commit 6f89158 has no routed run yet: its closing run `closing_10` (commit d73640b) stopped in global route, where drive repair congests the channel between the AMP macros (`runs/closure.rst`, "Seventh round"), and `closing_11` (commit 4042934) routed it clean and was stopped in the ECO stage's antenna passes, as was the ECO stage of commit 7049de7 on its routed database (`closing_11_eco`) ("State", and `runs/closure.rst`, "Eighth round" and "Ninth round").
 
 | target | specification | measured (`closing_8`) | source |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Closed: the specification, interface manual and plan review table (`doc/`), the 
 
 Open in `closing_8`: func setup at slow, -0.188 ns on 7 endpoints, a path through 126 to 180 fF nets that the ECO stage's views read at nominal RC while the sign-off reads max RC at the slow corner (1.12 times the capacitance); and the shift drop at the fast corner (2.39% VDD, 2.21% VSS), where the delay step shrinks to about 4 ns and three groups switch in one 10 ns window. The setup miss is no longer listed in `signoff/pending`, because the sign-off fails a row under which nothing fails and the head's ECO stage passes it on `closing_8`'s database (`closing_8_eco2`); it stays open here until a closing run passes it.
 
-Open at the head: the flow routes the gated stagger's placement clean but has no run past ECO round 1. Commit 4042934 clears global route (no Metal5 reserve, antenna repair allowing congestion): in `closing_11`, a clean clone at 12 threads, every global route ended without congestion (WNS -1.142 ns) and the detailed route with 0 markers and no antenna violation; its ECO stage's first round then left 95, 36 and 23 nets over the antenna limit after its first three passes, about 35 minutes each, and the run was stopped at 17:57 since it could no longer reach the sign-off within the session. Three attempts at those passes did not shorten them (`runs/closure.rst`, "Eighth round", with what was not tried). On `closing_11`'s routed database, before the ECO stage, the own shift IR check passes with the gated stagger: 1.76% VDD and 1.80% VSS at fast, 1.28% and 1.69% at slow (probe `shift_ir_route11`); the final netlist's figure is still to be measured.
+Open at the head: the flow routes the gated stagger's placement clean (commit 4042934, `closing_11`, a clean clone at 12 threads: no congestion after any global route, 0 router markers and no antenna violation after the detailed route), but no run has reached the sign-off, because the ECO stage's antenna passes do not converge within a session. Commit 7049de7 runs the passes once, after the last ECO round: on `closing_11`'s routed database (`closing_11_eco`) the three rounds took 19, 19 and 37 minutes and left func setup at slow at -0.478 ns in the ECO views, but the first pass took 61 minutes of detailed route for 99 nets and left 43, and the run was stopped in the second. Trials on a snapshot of round 1 (`runs/closure.rst`, "Ninth round") found the cause: the nets that break the rule again after each pass sit in full rows at the first AMP macro's channel and collar, at lane 4's collar and on long wire buffers, and every diode that two repairs gave them lies 158 to 1,245 um from its pin; a larger repair margin changed nothing, and diodes connected without a reroute left the router stuck on spacing violations. Round 3 of `closing_11_eco` also broke shift hold (-0.536 ns) by a clock lag whose scan data pin the lag views did not read; commit 1786c5f counts that pin, and its round 1 (trial `eco_scd`) ends with shift hold at -0.000 / -0.124 ns at slow / fast against -0.586 / -0.541 ns, and func setup at -0.718 ns against -1.287 ns; after its round 2 func setup at slow is -0.553 ns, on the unmixer's `g_field` registers, whose lags the scan data pin's hold room now holds back, and hold at least -0.054 ns. With the ECO stage's cells (after round 3, before the antenna passes) the own shift IR check passes: 1.76% VDD and 1.83% VSS at fast, 1.29% and 1.73% at slow (probe `shift_ir_eco11`); the final netlist's figure is still to be measured.
 
 What changed in and since `closing_8`:
 
@@ -57,8 +57,10 @@ What changed in and since `closing_8`:
 | 20e8570 | Metal3 keeps 0.3 of its tracks in reserve at global route, not 0.4 | trials on the tree databases of `closing_10` and `closing_8` | first route without overflow on both (WNS -1.116 ns against -1.412 ns; `closing_8`'s stage -1.048 against -1.104 ns); the route after drive repair on `closing_10`'s still congests (262 gcells) |
 | a0eed1f | global route: the cells that drive repair did not add or resize stay locked while the new ones are legalized, and every placed cell while antenna repair places its diodes | `grt_lock`: the stage on `closing_10`'s tree database at 8 threads | no old cell moves; after drive repair 34 congested gcells and WNS -1.116 ns (262 and -1.971 ns unlocked); the route after antenna repair still stalls on non-default rules and was stopped |
 | 4042934 | global route: no track reserve on Metal5; antenna repair allows congestion in its own routes; each route's congestion report under its own name | trials on `closing_10`'s tree database (`grt_antenna`, `grt_metal5`), then `closing_11`: `ECO_ROUNDS=3 make -k signoff THREADS=12` in a clean clone beside the locked limits | no congestion after any global route (43 gcells before), WNS -1.142 ns; detailed route 0 markers, antenna 0 after 3 passes; stopped in ECO round 1, whose antenna passes took about 35 minutes each (95, 36, 23 nets) |
+| 7049de7 | ECO stage: the antenna passes run once, after the last round | `closing_11_eco`: `ECO_ROUNDS=3 make -k signoff THREADS=12` in the `closing_11` clone moved forward to 7049de7, from the ECO stage | ECO views after rounds 1 to 3: func slow setup -1.287, -0.518, -0.478 ns; shift hold at slow -0.586, -0.131, -0.536 ns; first antenna pass 61 min, 99 to 43 nets; stopped in the second pass |
+| 1786c5f | ECO clock lag: the hold room at the register's scan data pin limits its lag too | `eco_scd`: the ECO stage on a copy of `closing_11`'s build | after round 1: shift hold -0.000 / -0.124 ns at slow / fast (-0.586 / -0.541 ns before), func hold +0.038 / -0.116 ns, func slow setup -0.718 ns (-1.287 ns); after round 2: func slow setup -0.553 ns, hold at least -0.054 ns (func and capture, fast); stopped in round 3 |
 
-Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), for the congestion of `closing_10` a full route after drive repair, rows on the AMP macros' pin-less edges, a held legalization and Metal3 at 0.2 (trials `grt_reroute`, `grt_fullroute`, `trial_f5`, `grt_legalize`, `grt_metal3`), and for the ECO stage's antenna passes a locked repair, Metal5 at 0.1 and a repair on the global routes (trials `eco_lock`, `eco_metal5`, `eco_antenna_grt`, `eco_antenna_free`, `eco_antenna_jumper`), all in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
+Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), for the congestion of `closing_10` a full route after drive repair, rows on the AMP macros' pin-less edges, a held legalization and Metal3 at 0.2 (trials `grt_reroute`, `grt_fullroute`, `trial_f5`, `grt_legalize`, `grt_metal3`), and for the ECO stage's antenna passes a locked repair, Metal5 at 0.1, a repair on the global routes, diodes connected without a reroute and a repair margin of 50 (trials `eco_lock`, `eco_metal5`, `eco_antenna_grt`, `eco_antenna_free`, `eco_antenna_jumper`, `eco_diode_wired`, `eco_pass2_m50`), all in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
 
 ## Layout of the repository
 
