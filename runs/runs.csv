@@ -108,3 +108,4 @@ eco_pass2_m50,2026-12-25,"the same second pass with margin 50 (eH; trial, not co
 closing_11_eco,2026-12-25,7049de7 (in the closing_11 clone; the stages to detailed route from closing_11 at 4042934 with the same inputs),ECO antenna pass 2 (stopped),-0.478,-1.448,-0.536,0,0,,"ECO_ROUNDS=3 make -k signoff THREADS=12 from 20:22; ECO views on max RC after rounds 1, 2, 3: func slow setup -1.287, -0.518, -0.478 ns; func hold slow/fast -0.309/-0.350, -0.132/-0.222, +0.139/+0.026 ns; shift hold slow/fast -0.586/-0.541, -0.131/-0.088, -0.536/-0.165 ns (a round-3 lag on u_unmix.g_field[1].field_q[4], whose scan input the lag views did not read); rounds 19, 19 and 37 min; antenna 99 nets after round 3, first pass 61 min of detailed route (227 diodes, 15,816 violations first) leaving 43; stopped at 22:45 in the second pass, since the sign-off could not end in the session"
 shift_ir_eco11,2026-12-25,"7049de7 (closing_11_eco's database after ECO round 3, with the round's SPEF)",shift IR (own check),,,,,,,"make final-hold-share and final-shift-ir FINAL_ODB=build/probe11e/13_eco_round3.odb FINAL_SPEF=build/probe11e/round3.spef at 3 threads: hold share 3.48% (2,255 cells, 1,126 of them ECO hold cells), passed; shift IR passed, VDD 1.76% at fast (window 1, groups 0 and 1, 87.39 mA) and 1.29% at slow, VSS 1.83% at fast (window 2, groups 2 and 3, 110.12 mA) and 1.73% at slow; limit 2%; the antenna passes' diodes are not in this database"
 eco_scd,2026-12-25,"1786c5f (the ECO stage on a copy of closing_11's build; eJ, trial)",ECO round 3 (stopped),-0.553,-7.224,-0.054,0,0,,"ECO_ROUNDS=3 at 12 threads from 22:46: round 1 lagged 111 of 136 registers (25 without room at their scan data pin), 983 cells, 2,200 nets; views after round 1: func slow setup -0.718 ns (AMP0 A_ADDR[7] behind a hold cell 232 um from the pin), func hold +0.038/-0.116, shift hold -0.000/-0.124 ns at slow/fast; round 2 (23:03 to 23:55, two guide-tile iterations of the detailed route on one thread for 17 minutes each): func slow setup -0.553 ns (unmixer g_field registers, lane 5 wr_data), func hold +0.059/-0.054, shift hold +0.188/+0.008, capture hold +0.141/-0.054 ns, 94 nets over the antenna limit; round 3 found 22 of 29 registers without room for a lag; stopped in round 3's detailed route"
+ci_79fe9ac,2026-12-26,79fe9ac,make ci (placement),-0.092,-0.229,,,,,".ci/run in a clean clone with an empty HOME at 3 threads beside eco_scd at 12 threads, 00:10 to 00:27 (about 1,010 s): passed (rc 0), the gate-level runs' 10 bad inputs and the hand-off documents' bad inputs failing as expected"
