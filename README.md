@@ -41,7 +41,7 @@ Closed: the specification, interface manual and plan review table (`doc/`), the 
 
 Open in `closing_8`: func setup at slow, -0.188 ns on 7 endpoints, a path through 126 to 180 fF nets that the ECO stage's views read at nominal RC while the sign-off reads max RC at the slow corner (1.12 times the capacitance); and the shift drop at the fast corner (2.39% VDD, 2.21% VSS), where the delay step shrinks to about 4 ns and three groups switch in one 10 ns window. The setup miss is no longer listed in `signoff/pending`, because the sign-off fails a row under which nothing fails and the head's ECO stage passes it on `closing_8`'s database (`closing_8_eco2`); it stays open here until a closing run passes it.
 
-Open at the head: the flow routes the gated stagger's placement clean (commit 4042934, `closing_11`, a clean clone at 12 threads: no congestion after any global route, 0 router markers and no antenna violation after the detailed route), but no run has reached the sign-off, because the ECO stage's antenna passes do not converge within a session. Commit 7049de7 runs the passes once, after the last ECO round: on `closing_11`'s routed database (`closing_11_eco`) the three rounds took 19, 19 and 37 minutes and left func setup at slow at -0.478 ns in the ECO views, but the first pass took 61 minutes of detailed route for 99 nets and left 43, and the run was stopped in the second. Trials on a snapshot of round 1 (`runs/closure.rst`, "Ninth round") found the cause: the nets that break the rule again after each pass sit in full rows at the first AMP macro's channel and collar, at lane 4's collar and on long wire buffers, and every diode that two repairs gave them lies 158 to 1,245 um from its pin; a larger repair margin changed nothing, and diodes connected without a reroute left the router stuck on spacing violations. Round 3 of `closing_11_eco` also broke shift hold (-0.536 ns) by a clock lag whose scan data pin the lag views did not read; commit 1786c5f counts that pin, and its round 1 (trial `eco_scd`) ends with shift hold at -0.000 / -0.124 ns at slow / fast against -0.586 / -0.541 ns, and func setup at -0.718 ns against -1.287 ns; after its round 2 func setup at slow is -0.553 ns, on the unmixer's `g_field` registers, whose lags the scan data pin's hold room now holds back, and hold at least -0.054 ns. With the ECO stage's cells (after round 3, before the antenna passes) the own shift IR check passes: 1.76% VDD and 1.83% VSS at fast, 1.29% and 1.73% at slow (probe `shift_ir_eco11`); the final netlist's figure is still to be measured.
+Open at the head: the flow routes the gated stagger's placement clean (commit 4042934, `closing_11`, a clean clone at 12 threads: no congestion after any global route, 0 router markers and no antenna violation after the detailed route), but no run has reached the sign-off, because the ECO stage's antenna passes do not converge within a session. Commit 7049de7 runs the passes once, after the last ECO round: on `closing_11`'s routed database (`closing_11_eco`) the three rounds took 19, 19 and 37 minutes and left func setup at slow at -0.478 ns in the ECO views, but the first pass took 61 minutes of detailed route for 99 nets and left 43, and the run was stopped in the second. Trials on a snapshot of round 1 (`runs/closure.rst`, "Ninth round") found the cause: the nets that break the rule again after each pass sit in full rows at the first AMP macro's channel (the rows between the AMP macros are 97% filled with cells, against 67% over the core) and collar, at lane 4's collar and on long wire buffers, and every diode that two repairs gave them lies 158 to 1,245 um from its pin; a larger repair margin changed nothing, and diodes connected without a reroute left the router stuck on spacing violations. Round 3 of `closing_11_eco` also broke shift hold (-0.536 ns) by a clock lag whose scan data pin the lag views did not read; commit 1786c5f counts that pin, and its round 1 (trial `eco_scd`) ends with shift hold at -0.000 / -0.124 ns at slow / fast against -0.586 / -0.541 ns, and func setup at -0.718 ns against -1.287 ns; after its round 2 func setup at slow is -0.553 ns, on the unmixer's `g_field` registers, whose lags the scan data pin's hold room now holds back, and hold at least -0.054 ns. With the ECO stage's cells (after round 3, before the antenna passes) the own shift IR check passes: 1.76% VDD and 1.83% VSS at fast, 1.29% and 1.73% at slow (probe `shift_ir_eco11`); the final netlist's figure is still to be measured.
 
 What changed in and since `closing_8`:
 
