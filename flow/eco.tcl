@@ -587,6 +587,50 @@ for {set length 1} {$length <= 8} {incr length} {
   lappend lag_chains [list $chain $delays]
 }
 
+# the floorplan check holds each region's synthesized cells, at their present sizes, to the utilization target
+# and its tolerance; a setup size or an upsize that would take its region over that bound, less a guard, is left
+# out: closing_13's round-1 sizes took lanes_23 from 53.994% of its area at route to 54.011%
+proc region_areas {} {
+  global core_instance utilization utilization_tolerance
+  set areas [dict create]
+  foreach region [[ord::get_db_block] getRegions] {
+    set box_area 0.0
+    foreach box [$region getBoundaries] {
+      set box_area [expr {$box_area + double([$box dx]) * [$box dy]}]
+    }
+    set cells 0.0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if {[string match $core_instance.* [$inst getName]]} {
+          set cells [expr {$cells + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        }
+      }
+    }
+    dict set areas [$region getName] [list $cells [expr {($utilization + $utilization_tolerance - 0.0001) * $box_area}] $box_area]
+  }
+  return $areas
+}
+
+# whether the instance may take the cell within its region's bound, which then counts the change
+proc size_fits {inst cell} {
+  global core_instance region_area
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL" || ![string match $core_instance.* [$inst getName]]} {
+    return 1
+  }
+  set name [[$group getRegion] getName]
+  lassign [dict get $region_area $name] cells bound box_area
+  set master [[ord::get_db] findMaster $cell]
+  set grown [expr {$cells + double([$master getWidth]) * [$master getHeight] -
+    double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  if {$grown > $bound} {
+    dict incr ::region_refused $name
+    return 0
+  }
+  dict set region_area $name [list $grown $bound $box_area]
+  return 1
+}
+
 # a delay chain ahead of the load pins, its cells at the location, the last one next to the loads; the names of
 # its cells
 proc insert_chain {chain loads location} {
@@ -604,9 +648,11 @@ proc insert_chain {chain loads location} {
 }
 
 # the shortest delay chain whose hold gain covers the needs and whose setup cost leaves the margin in the room,
-# by corner, or none
+# by corner, else the most even split of what there is, or none; a pin whose chain leaves less than the setup
+# margin is held to this floor when its cells are placed
+set chain_floor 0.02
 proc pick_chain {needs room} {
-  global chains eco_corners setup_margin
+  global chains eco_corners setup_margin hold_margin setup_window
   foreach entry $chains {
     lassign $entry length - chain gains costs
     set fits 1
@@ -617,10 +663,33 @@ proc pick_chain {needs room} {
       }
     }
     if {$fits} {
+      set ::picked_floor $setup_margin
       return $chain
     }
   }
-  return ""
+  # none covers the need with both margins: the chain that leaves the most of the smaller slack after it, hold
+  # or setup, at any corner, as long as that is at least the floor; the margins guard the difference between
+  # these views and the sign-off's, which read u_track.new_vel_x[7] 0.031 ns better in hold at fast than the
+  # view did (-0.021 against -0.052 ns, closing_13), while the one delay cell that covers its need with the hold
+  # margin left 0.050 ns of its 0.519 ns of setup room at slow, under the setup margin
+  set best ""
+  set best_score $::chain_floor
+  foreach entry $chains {
+    lassign $entry length - chain gains costs
+    set score $setup_window
+    foreach corner $eco_corners {
+      if {[dict exists $needs $corner] && [dict get $needs $corner] > 0} {
+        set score [expr {min($score, 0.95 * [dict get $gains $corner] - ([dict get $needs $corner] - $hold_margin))}]
+      }
+      set score [expr {min($score, [dict get $room $corner] - 1.05 * [dict get $costs $corner])}]
+    }
+    if {$score >= $best_score} {
+      set best $chain
+      set best_score $score
+    }
+  }
+  set ::picked_floor $::chain_floor
+  return $best
 }
 
 proc plan_lags {round odb spef} {
@@ -867,6 +936,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # load of the net, when each load has the setup room; closing_12's round 3 left AMP0's A_DIN[63] at -0.186 ns
   # and CFG's A_BIST_ADDR[6] at -0.118 ns so, in rows that were full beside the pins
   set aheads {}
+  set hold_floor [dict create]
   set covered [dict create]
   dict for {name needs} $hold_need {
     if {![dict exists $unplaceable $name] || [dict exists $unplaceable ahead:$name] || [dict exists $covered $name]} {
@@ -898,6 +968,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     set picked [pick_chain $wanted $room]
     if {$picked ne ""} {
+      dict set hold_floor $name $::picked_floor
       lappend aheads [list $name $picked $loads [string map {\\ {}} [pin_name $driver]]]
       foreach load $loads {
         dict set covered $load 1
@@ -930,6 +1001,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict incr left "hold without setup room"
       puts "eco: no delay chain fits $name (needs $needs, setup room [expr {[dict exists $setup_room $name] ? [dict get $setup_room $name] : {}}])"
     } else {
+      dict set hold_floor $name $::picked_floor
+      if {$::picked_floor < $setup_margin} {
+        puts "eco: $name takes $picked, short of the margins (needs $needs, setup room $room)"
+      }
       lappend holds [list $name $picked]
     }
   }
@@ -1002,6 +1077,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_case_analysis 0 [get_ports {test_mode scan_en}]
   }
 
+  set region_area [region_areas]
+  set region_refused [dict create]
   foreach fix $electrical {
     lassign $fix action key cell
     set net $miss_net($key)
@@ -1049,7 +1126,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
           -net [get_nets -of_objects [get_pins [pin_name $driver]]]
       }
       upsize {
-        replace_cell [get_cells -of_objects [get_pins [pin_name $driver]]] $cell
+        if {[size_fits [$driver getInst] $cell]} {
+          replace_cell [get_cells -of_objects [get_pins [pin_name $driver]]] $cell
+        }
       }
       load {
         buffer_groups [list $miss_loads($key)] load
@@ -1073,12 +1152,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach size $setup_sizes {
     lassign $size name cell
     set inst [get_cells -quiet $name]
-    if {[llength $inst] == 1 && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+    if {[llength $inst] == 1 && ![[sta::sta_to_db_inst $inst] isDoNotTouch] && [size_fits [sta::sta_to_db_inst $inst] $cell]} {
       replace_cell $inst $cell
       incr resized
     }
   }
   puts "eco round $round: $resized of [llength $setup_sizes] setup sizes applied"
+  dict for {name entry} $region_area {
+    lassign $entry cells bound box_area
+    puts [format "eco round %d: region %s at %.3f%% of its area in synthesized cells, %d sizes left out at its bound" \
+      $round $name [expr {100 * $cells / $box_area}] [expr {[dict exists $::region_refused $name] ? [dict get $::region_refused $name] : 0}]]
+  }
 
   # clock lags, from the buffer that drives the registers back to the clock net
   set lag_count 0
@@ -1176,7 +1260,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$kind eq "hold"} {
       dict for {corner cost} $costs {
         set room [expr {[dict exists $setup_room $target $corner] ? [dict get $setup_room $target $corner] : $setup_window}]
-        if {$room - 1.05 * $cost < $setup_margin} {
+        if {$room - 1.05 * $cost < [dict get $hold_floor $target]} {
           set far 1
         }
       }
