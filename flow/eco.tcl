@@ -596,7 +596,7 @@ proc region_areas {} {
   foreach region [[ord::get_db_block] getRegions] {
     set box_area 0.0
     foreach box [$region getBoundaries] {
-      set box_area [expr {$box_area + double([$box dx]) * [$box dy]}]
+      set box_area [expr {$box_area + double([$box getDX]) * [$box getDY]}]
     }
     set cells 0.0
     foreach group [$region getGroups] {
