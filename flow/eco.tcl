@@ -544,19 +544,23 @@ set clock_slew_buffer sg13g2_buf_8
 # delay chains of up to four cells, shortest first; the hold gain is the faster edge at a light load, each cell
 # driving the next or the capture pin beside it, and the setup cost the slower edge at a slower input and a
 # few tens of um of wire
+proc chain_entry {chain} {
+  global eco_corners table_libs
+  set gains [dict create]
+  set costs [dict create]
+  foreach corner $eco_corners {
+    set file [dict get $table_libs $corner]
+    dict set gains $corner [tcl::mathop::+ {*}[lmap cell $chain {liberty_lookup $file $cell cell_EDGE 0.1 0.005 min}]]
+    dict set costs $corner [tcl::mathop::+ {*}[lmap cell $chain {liberty_lookup $file $cell cell_EDGE 0.4 0.02}]]
+  }
+  return [list [llength $chain] [dict get $gains slow] $chain $gains $costs]
+}
 set chains {}
 set frontier [lmap cell $delay_cells {list $cell}]
 for {set length 1} {$length <= 4} {incr length} {
   set longer {}
   foreach chain $frontier {
-    set gains [dict create]
-    set costs [dict create]
-    foreach corner $eco_corners {
-      set file [dict get $table_libs $corner]
-      dict set gains $corner [tcl::mathop::+ {*}[lmap cell $chain {liberty_lookup $file $cell cell_EDGE 0.1 0.005 min}]]
-      dict set costs $corner [tcl::mathop::+ {*}[lmap cell $chain {liberty_lookup $file $cell cell_EDGE 0.4 0.02}]]
-    }
-    lappend chains [list $length [dict get $gains slow] $chain $gains $costs]
+    lappend chains [chain_entry $chain]
     foreach cell [lrange $delay_cells [lsearch $delay_cells [lindex $chain end]] end] {
       lappend longer [concat $chain $cell]
     }
@@ -567,6 +571,12 @@ set chains [lsort -command {apply {{a b} {
   expr {[lindex $a 0] != [lindex $b 0] ? [lindex $a 0] - [lindex $b 0] : [lindex $a 1] < [lindex $b 1] ? -1 : 1}
 }}} $chains]
 puts "eco: [llength $chains] delay chains from [join $delay_cells {, }]"
+# buffers as finer steps of delay, for the even split only: at fast one sg13g2_buf_1 or buf_2 gains 0.068 or
+# 0.074 ns for a setup cost at slow of 0.29 or 0.28 ns, where the shortest delay cell gains 0.112 ns for 0.45 ns
+set split_chains $chains
+foreach chain {sg13g2_buf_1 sg13g2_buf_2 {sg13g2_buf_1 sg13g2_buf_1}} {
+  lappend split_chains [chain_entry $chain]
+}
 regexp {default_max_fanout\s*:\s*([0-9]+)} $liberty_text($cell_lib) -> fanout_limit
 
 # clock lag: a register that misses setup at slow takes its clock later through a chain of buffers, where the
@@ -650,7 +660,7 @@ proc insert_chain {chain loads location} {
 # the shortest delay chain whose hold gain covers the needs and whose setup cost leaves the margin in the room,
 # by corner, else the most even split of what there is, or none; a pin whose chain leaves less than the setup
 # margin is held to this floor when its cells are placed
-set chain_floor 0.02
+set chain_floor 0.01
 proc pick_chain {needs room} {
   global chains eco_corners setup_margin hold_margin setup_window
   foreach entry $chains {
@@ -674,7 +684,7 @@ proc pick_chain {needs room} {
   # margin left 0.050 ns of its 0.519 ns of setup room at slow, under the setup margin
   set best ""
   set best_score $::chain_floor
-  foreach entry $chains {
+  foreach entry $::split_chains {
     lassign $entry length - chain gains costs
     set score $setup_window
     foreach corner $eco_corners {
