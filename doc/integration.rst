@@ -324,8 +324,8 @@ Hand-off documents
 Open items
 ----------
 
-The design is not signed off. The sign-off run of run ``closing_12`` fails only its slack check; the misses
-that bear on integration, from that run and its final layout checks (run ``closing_12_own``):
+The design is signed off: the sign-off run of run ``closing_15`` gives SIGNOFF PASS, and every check of its
+final layout passes. What bears on integration, from that run:
 
 .. list-table::
    :header-rows: 1
@@ -335,15 +335,16 @@ that bear on integration, from that run and its final layout checks (run ``closi
      - Figure
      - Bearing on integration
    * - Functional setup at the slow corner
-     - -0.144 ns on 4 endpoints, the accumulate of lane 0 (``u_acc.rd_data[0]`` to ``u_lane.wr_data[30]``)
-     - 136 MHz is not met at 1.08 V and 125 C. Typical (+2.732 ns) and fast (+4.264 ns) pass.
-   * - Functional hold at every corner
-     - -0.168, -0.147 and -0.145 ns at slow, typical and fast, at AMP0's ``A_DIN[63]`` from the unmixer's
-       ``g_field[3].field_q[15]``; up to 5 memory inputs at fast (AMP1 ``A_DIN[63]``, CFG ``A_BIST_ADDR``)
-     - The memory can take the next word's bit 63 when it writes an amplitude, and CFG's BIST address may
-       slip at the fast corner. Shift and capture hold pass at every corner.
+     - +0.060 ns, reference generator 2's ``g_axis[1].ahead_q[22]`` from the slot's frequency word
+     - 136 MHz is met at 1.08 V and 125 C with 60 ps to spare: a core clock more than about 0.8% faster
+       than 136 MHz misses setup at the slow corner. Typical (+2.925 ns) and fast (+4.419 ns) have more.
+   * - Hold at the fast corner
+     - func +0.053 ns (AMP1's data input), shift and capture +0.065 ns
+     - Met in every mode and corner; the smallest margins are at fast.
+   * - Capture port skew
+     - 0.883 ns at slow against 1.2 ns (lane 5's ``wr_data[30]``)
+     - Within the specification's 1.2 ns; the largest share of the budget is taken at the slow corner.
 
-In the same run scan shift and capture setup, the functional IR drop (1.08% at 60.8 mW), the clocks (slew
-128.0 ps at typical), the electrical limits, the kit's DRC (0 markers) and LVS pass, and the shift IR drop of
-the final layout checks passes at both corners: 1.51% on VDD and 1.80% on VSS at fast, 1.40% and 1.74% at
-slow, against 2%. The shift IR activity is an estimate, not a simulation of scan patterns.
+The functional IR drop is 1.09% (VSS) at 61.0 mW against 1.6%, and the shift IR drop of the final layout
+checks 1.51% on VDD and 1.80% on VSS at fast, 1.40% and 1.75% at slow, against 2%. The shift IR activity is
+an estimate, not a simulation of scan patterns.

@@ -2,46 +2,46 @@
 
 Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built in IHP SG13G2. Two receivers take the 12-bit DDR samples of an X and a Y analog front end (AFE), an eight-lane correlator on eight two-port SRAMs correlates every sample with the references of four pen slots, an unmixer separates simultaneous pens with the host's inverse Gram matrix, and peak and track units report each pen's position to 1/256 of a loop pitch over SPI. The chip has memory BIST on its 11 SRAMs and full scan with staggered shift clocks, in a 74-pad ring. It is implemented flat as one level, `wapiti` (top module `wapiti_chip`).
 
-![Floorplan of run closing_12: macros with their halos, the keep-out (hatched), the placement regions and the TopMetal power grid](runs/floorplan_layout.png)
+![Floorplan of run closing_15: macros with their halos, the keep-out (hatched), the placement regions and the TopMetal power grid](runs/floorplan_layout.png)
 
 ## Targets and results
 
-Nothing is signed off. The figures come from run `closing_12`: one uninterrupted `ECO_ROUNDS=3 make -k signoff THREADS=12` (01:55 to 05:22) in a clean clone of commit d4dba90 beside the locked limits. Its sign-off gave **SIGNOFF FAIL with 28 checks passed**, the lock compared; the only failed check is slack: func setup at slow on 4 endpoints and func hold at every corner on up to 5 memory input pins. make stopped its own checks at the floorplan check, where the ECO stage's sizing took the `lanes_23` band just over its bound; the other own checks, run in the same clone afterwards (`closing_12_own`), pass, the shift IR drop included. The hand-off views pass `make handoff-check` (`closing_12_handoff`). `runs/closure.rst` ("Tenth round") gives the causes, `runs/runs.csv` every run. The head's flow (commit 4f4dc27) changes only the ECO stage, for both slack misses; its closing run `closing_13` was stopped in its sign-off with one hold endpoint missing by 0.021 ns ("State").
+**Signed off: SIGNOFF PASS for `wapiti`, 29 checks passed**, the lock compared, in run `closing_15`: one uninterrupted `make -k signoff THREADS=12` (08:26 to 12:17, 3 hours 51 minutes) in a clean clone of commit 9aae87f beside the locked limits. Every own check on its final database passes: the floorplan and scan check, the gate-level shift, BIST and four-state reset runs, the hold-buffer share, the pinout and the shift IR drop. The hand-off views pass `make handoff-check` (`closing_15_handoff`), and the hand-off documents are made from this run. Release 1.0: see "Release". `runs/closure.rst` ("Eleventh round") gives the run, `runs/runs.csv` every run.
 
-| target | specification | measured (`closing_12`) | source |
+| target | specification | measured (`closing_15`) | source |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns setup uncertainty | 7.35 ns (136 MHz), setup slack >= 0 in every mode | func **-0.144 ns** slow (4 of 17,321 endpoints, 0.339 ns in all, lane 0's accumulate `u_acc.rd_data[0]` to `u_lane.wr_data[30]`), +2.732 ns typical, +4.264 ns fast; shift +16.489 / +14.891 / +12.652 ns; capture +9.425 / +9.627 / +9.718 ns; recovery and removal met | sign-off slack |
-| hold, every mode, slow / typical / fast | >= 0 | func **-0.168 / -0.147 / -0.145 ns** (AMP0 `A_DIN[63]` from `u_unmix.g_field[3].field_q[15]`; 1, 2 and 5 of 9,379 endpoints); shift +0.113 / +0.115 / +0.066 ns; capture +0.121 / +0.121 / +0.021 ns | sign-off slack |
-| hold buffers | under 8% of cell area | 2.63% (1,662 cells, 26,240 of 998,766 um2) | `make final-hold-share` (`closing_12_own`) |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns setup uncertainty | 7.35 ns (136 MHz), setup slack >= 0 in every mode | func **+0.060 ns** slow (`u_frame.g_slot[2].fw[0]` to reference generator 2's `g_axis[1].ahead_q[22]`), +2.925 ns typical, +4.419 ns fast; shift +8.615 / +14.885 / +12.649 ns; capture +9.423 / +9.626 / +9.717 ns; recovery and removal met | sign-off slack (57 of 57) |
+| hold, every mode, slow / typical / fast | >= 0 | func +0.081 / +0.104 / **+0.053 ns** (at fast AMP1's data input from `u_unmix.g_field[2].field_q[12]`); shift +0.115 / +0.113 / +0.065 ns; capture +0.123 / +0.116 / +0.065 ns | sign-off slack |
+| hold buffers | under 8% of cell area | 2.81% (1,793 cells, 28,138 of 1,001,416 um2) | `make final-hold-share` in `make signoff` |
 | size | about 38,500 logic cells at 4 pen slots (the requirements' 32,000 is an estimate) | 38,523 logic cells at 4 pen slots | sign-off size, `runs/trial_synthesis.rst` |
 | memories | 11 SRAMs | 11 (8 ACC, 2 AMP, 1 CFG) | sign-off macros |
-| utilization | 52% | 52.4% (65.8% with cells added by placement, tree, repair and ECO); bands: `lanes_23` **54.0%**, over the check's 54% after the ECO stage's sizing | `scripts/check_floorplan.py` on `final.def` |
+| utilization | 52% | 52.4% (66.0% with cells added by placement, tree, repair and ECO); bands `receiver_y` 51.9%, `middle` 52.0%, `lanes_23` 54.0% (53.994%), `lanes_01` 53.9%, within the check's 54% | `scripts/check_floorplan.py` on `final.def` |
 | die and core | from 52% utilization; die at most 6,190,000 um2 (locked goal) | die 2,486 um square (6,180,196 um2), core 1,723.68 um square at (380.16, 381.78) | floorplan, sign-off lock and goals |
-| pads | 74: N 18, E 20, S 19, W 17 | 74, every port on its side and in order (`doc/pinout.rst`) | `make final-pinout` (`closing_12_own`) |
+| pads | 74: N 18, E 20, S 19, W 17 | 74, every port on its side and in order (`doc/pinout.rst`) | `make final-pinout` in `make signoff` |
 | scan groups | each 20 to 30% of the scan flops | 24.7, 26.2, 25.2, 23.8% of 7,856 (`doc/stagger_groups.rst`) | stitching, own floorplan check |
 | global route | no overflow | 0 after the first route and after each incremental route | flow `12_grt` |
 | routing, DRC of the router | no marker | 0 | sign-off routing |
 | antenna | no violation | 0 | sign-off antenna |
-| DRC (kit deck with its extra rules) | no marker | 0 (863 rules and density) | sign-off drc |
+| DRC (kit deck with its extra rules) | no marker | 0 (863 rules and density; 921 markers inside the kit's pad cells, where a bond pad meets its I/O cell, not counted by the check) | sign-off drc |
 | LVS | clean | 25 of 25 items passed | sign-off lvs |
 | electrical | within Liberty limits | 0 slew, 0 capacitance, 0 fanout | sign-off electrical |
-| clocks | slew 150 ps, port skew 1.2 ns | 128.0 ps at typical; port skew 0.617 ns (capture, slow) | sign-off clocks |
-| IR drop, functional | 1.6% at the workload's power | 1.08% (11.7 mV, VSS) at 60.8 mW | sign-off ir, power |
-| IR drop, shift | 2% per core rail at 1.25 x the busiest 10 ns window, slow and fast | slow 1.40% VDD, 1.74% VSS; fast 1.51% VDD, 1.80% VSS (groups 2 and 3 in one window; `doc/ir.rst`) | `make final-shift-ir` (`closing_12_own`) |
+| clocks | slew 150 ps, port skew 1.2 ns | 128.3 ps at typical; port skew 0.883 ns (capture, slow, at lane 5's `wr_data[30]`, a register that the ECO stage lagged) | sign-off clocks |
+| IR drop, functional | 1.6% at the workload's power | 1.09% (11.8 mV, VSS; VDD 0.88%) at 61.0 mW | sign-off ir, power |
+| IR drop, shift | 2% per core rail at 1.25 x the busiest 10 ns window, slow and fast | slow 1.40% VDD, 1.75% VSS; fast 1.51% VDD, 1.80% VSS (groups 2 and 3 in one window; `doc/ir.rst`) | `make final-shift-ir` in `make signoff` |
 | throughput (locked goals) | busy >= 72%, 0 dropped samples, <= 32 cycles per unmixed line | 73.5%, 0, 32 | sign-off bench, goals |
 | coverage | 90% of lines and branches | 98.7% and 96.6% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 (95%) | sign-off mutants |
-| final netlist | bench passes from random starts; shift, BIST and four-state reset pass | all pass; the shift run also compares each chain's first clock edge with its stagger group | sign-off gatesim, `make gatesim-shift`, `make gatesim-bist`, `make gatesim-xreset` (`closing_12_own`) |
+| final netlist | bench passes from random starts; shift, BIST and four-state reset pass | all pass; the shift run also compares each chain's first clock edge with its stagger group | sign-off gatesim, `make gatesim-shift`, `make gatesim-bist`, `make gatesim-xreset` in `make signoff` |
 | logic equivalence | final netlist equal to synthesis and RTL | equal | sign-off equiv, rtl |
-| hand-off views | read back by their tools | 19 of 19 items | `make handoff-check` on `closing_12` |
+| hand-off views | read back by their tools | 19 of 19 items | `make handoff-check` on `closing_15` |
 
 ## State
 
-Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model, the RTL of every unit at full size, the constraints for `func`, `shift` and `capture`, a flow of make stages from synthesis through an ECO stage to the final GDS with seal ring and fill, the hand-off views with their check, and the hand-off documents (`doc/pinout.rst`, `doc/stagger_groups.rst`, `doc/ir.rst`, `doc/integration.rst`) with their generators (`make handoff-docs`). In `closing_12` every sign-off check passes but slack: lock, LVS, the kit's DRC, antenna, routing, electrical (no slew, capacitance or fanout miss), clocks, IR, power, structure, equivalence, gatesim and the goals; shift and capture hold are met at every corner. Every own check on its final netlist passes but the floorplan check's band density: the gate-level shift, reset and BIST runs, the hold-buffer share, the pinout and the shift IR drop, which now passes at both corners, so its row left `signoff/pending`.
+Closed: the specification, interface manual and plan review table (`doc/`), the bit-true reference model, the RTL of every unit at full size, the constraints for `func`, `shift` and `capture`, a flow of make stages from synthesis through an ECO stage to the final GDS with seal ring and fill, the hand-off views with their check, the hand-off documents (`doc/pinout.rst`, `doc/stagger_groups.rst`, `doc/ir.rst`, `doc/integration.rst`) with their generators (`make handoff-docs`), and timing closure: `closing_15` signs off with every target met and every own check passing.
 
-Open in `closing_12`: func setup at slow, -0.144 ns on 4 endpoints of the lanes' accumulate (`wr_data[30]`, `wr_data[31]`), whose registers the ECO stage could not lag because the lag would take the hold room at their scan data pins (round 3 lagged 2 of 22); func hold at every corner, -0.168 ns at slow, at AMP0's `A_DIN[63]` and up to four more memory inputs (AMP1 `A_DIN[63]`, CFG `A_BIST_ADDR`), whose delay chains the stage took out again because the rows beside them are full (the band under CFG is 96.8% filled); and the `lanes_23` band at 54.0% of its rows in the synthesized instances' cells, over the floorplan check's 54%, after the ECO stage resized 251 cells in round 1. The run's figures against `closing_8`: setup -0.144 against -0.188 ns, hold missed against met, shift IR passing against 2.39% / 2.21% at fast, detailed route 55 against 70 minutes, ECO stage 55 minutes.
+The last two changes were in the ECO stage. A hold pin that no delay chain covers with both margins takes the chain, a single buffer among them, that splits what room there is most evenly between hold and setup (9aae87f); this closed `u_track.new_vel_x[7]`, which missed hold by 0.021 ns at fast in `closing_13`. Setup sizes and upsizes stay within each region's bound of the floorplan check (efd0d26, c6be1f9); 16 sizes were left out in `lanes_23`, which ends at 53.994%, and the ECO views' func setup at slow ended 0.079 ns lower than in `closing_13` (-0.253 against -0.174 ns on max RC; the sign-off gives +0.060 ns).
 
-At the head: the channel between the AMP macros is 35 um (commit d4dba90), which took its rows from 95% to 81% filled after the tree and the ECO stage's first-round antenna nets from 95 to 24, and each ECO antenna pass runs in a session of its own, where the same pass began from 5,584 router violations instead of 15,816 (`eco_pass_fresh`). Commits 998c82b and 4f4dc27 answer `closing_12`'s two slack misses in the ECO stage: a lag that takes its register's scan data hold room gives that pin a delay chain, which only shift times, and a pin whose chain found no free site takes it at the net's driver, ahead of every load. On `closing_12`'s database after its round 2 (trial `eco_scan_chain`, 3 threads) the first round lagged all 22 registers and took func setup at slow from -0.452 to -0.183 ns, and the second took func hold at slow from -0.186 to +0.056 ns (-0.013 ns left at fast, `u_track.new_vel_x[7]`, where no delay chain fits its setup room), with setup at -0.176 ns on reference generator 2's `ahead_q`. Its closing run `closing_13` (`ECO_ROUNDS=4 make -k signoff THREADS=12`, clean clone of 4f4dc27, 04:23 to 07:12) repeats `closing_12` through detailed route, and was stopped in its sign-off so that the session's work could land: its slack check failed on **one endpoint only**, func and capture hold at fast -0.021 ns (`u_track.new_vel_x[7]`, where the shortest delay chain does not fit the pin's setup room), with func setup at slow **+0.130 ns**; lock, electrical, clocks, antenna, equivalence and the other checks that had ended passed, and DRC, LVS, IR, power, routing, gatesim, mutants and rtl had not ended. The band density after the ECO stage's sizing (`lanes_23` 54.0%) is still open there.
+Open: nothing in the sign-off or the own checks. Kept as notes in `runs/closure.rst` ("Not done"): the worst func setup path has 0.060 ns of slack at slow, and the ECO views on max RC read it 0.31 ns lower than the sign-off; the band under CFG was 96.8% filled after detailed route in `closing_12`, whose stages to detailed route `closing_15` repeats; the ECO rounds' reroutes run in the stage's own session.
 
 What changed since `closing_8`:
 
@@ -60,8 +60,13 @@ What changed since `closing_8`:
 | 1786c5f | ECO clock lag: the hold room at the register's scan data pin limits its lag too | `eco_scd`: the ECO stage on a copy of `closing_11`'s build | after round 1: shift hold -0.000 / -0.124 ns at slow / fast (-0.586 / -0.541 ns before), func hold +0.038 / -0.116 ns, func slow setup -0.718 ns (-1.287 ns); after round 2: func slow setup -0.553 ns, hold at least -0.054 ns (func and capture, fast); stopped in round 3 |
 | d4dba90 | the channel between the AMP macros 35 um, taken from the band under CFG; each ECO antenna pass in a session of its own | trials `amp0_channel_35`, `eco_pass_fresh`, then `closing_12`: `ECO_ROUNDS=3 make -k signoff THREADS=12` in a clean clone beside the locked limits | channel 81% filled after the tree (95%); detailed route 55 min (92), ECO 55 min with 2 antenna passes; **SIGNOFF FAIL, 28 passed, failed slack only**: func setup -0.144 ns, func hold -0.168 / -0.147 / -0.145 ns; own checks pass but the `lanes_23` band at 54.0% |
 | 998c82b, 4f4dc27 | ECO stage: a lag with a delay chain at its register's scan data pin; a hold chain ahead of a net whose pin had no free site | `eco_scan_chain`: the ECO stage on `closing_12`'s round-2 database at 3 threads; then `closing_13`: `ECO_ROUNDS=4 make -k signoff THREADS=12` in a clean clone beside the locked limits, stopped in the sign-off | trial: func setup at slow -0.452 to -0.176 ns, func hold at slow -0.186 to +0.056 ns in two rounds; `closing_13`: slack fails on one endpoint only (func and capture hold at fast -0.021 ns), func setup at slow +0.130 ns |
+| efd0d26, c6be1f9, 9aae87f | ECO stage: setup sizes and upsizes within each region's bound of the floorplan check; a hold pin that no chain covers with both margins takes the most even split of hold and setup, a single buffer among the choices, above a 0.01 ns floor | `eco_t14`: the ECO stage on `closing_13`'s routed database at 3 threads; then `closing_15`: `make -k signoff THREADS=12` in a clean clone of 9aae87f beside the locked limits | **SIGNOFF PASS, 29 passed**: func setup at slow +0.060 ns, hold at least +0.053 ns (func, fast); every own check passes, `lanes_23` 53.994% |
 
 Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa29c, reverted by 37ec319), a tree stage that tries each level for the memories' clock buffers (trial `memclk`: leads 0.52 to 0.97 ns, but global route WNS -1.170 ns against -1.104 ns), for the congestion of `closing_10` a full route after drive repair, rows on the AMP macros' pin-less edges, a held legalization and Metal3 at 0.2 (trials `grt_reroute`, `grt_fullroute`, `trial_f5`, `grt_legalize`, `grt_metal3`), and for the ECO stage's antenna passes a locked repair, Metal5 at 0.1, a repair on the global routes, diodes connected without a reroute and a repair margin of 50 (trials `eco_lock`, `eco_metal5`, `eco_antenna_grt`, `eco_antenna_free`, `eco_antenna_jumper`, `eco_diode_wired`, `eco_pass2_m50`), for the channel a placement blockage and routability on the global router (probes `gpl_blockage`, `gpl_grt`), and ECO rounds in sessions of their own (trial `eco_sessions`: the second round's global route stopped with GRT-0183), all in `runs/closure.rst`. The RTL changed after its freeze at 9576c33 only in `scan_stagger` (commit 6f89158), for the shift drop.
+
+## Release
+
+Release 1.0 is built by `closing_15` (commit 9aae87f) and judged by `signoff run signoff/wapiti.toml --release` on that build, 11:54 to 12:27 at `-j 10`: **SIGNOFF PASS wapiti: 30 passed** (the record check among them; not applicable: frozen, rebuilt, levels, faults). **Release 1.0 is made from commit 9aae87f.** `runs/release_1_0.rst` gives the clean rebuild's command, thread count, time, verdict and each own script's result.
 
 ## Layout of the repository
 
@@ -92,10 +97,10 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final` | clock tree, global route with drive and antenna repair, detailed route with fill cells, the ECO stage on the routed database (hold, drive and setup sizing on extracted parasitics, a later clock through buffers for registers that still miss setup where the paths they launch and their hold have room, then an incremental route), and the final database, DEF, netlists and SPEF, in `build/flow/` |
 | `make final-gds` | stream, seal ring, fill and the merged `build/flow/final.gds` (`doc/finishing.rst`) |
 | `make own-checks` | the floorplan and scan check on `final.def`, the gate-level runs (`doc/gatesim.rst`) and the final layout checks (`doc/final_checks.rst`) |
-| `make signoff` | the level to GDS, the own checks and `signoff run --record`; at twelve threads `closing_12` took 3 hours 27 minutes with three ECO rounds, of which detailed route 55 minutes, the ECO stage 55 minutes and the sign-off about 75 minutes, most of it the kit's DRC (run beside another closing run for most of its time) |
+| `make signoff` | the level to GDS, the own checks and `signoff run --record`; at twelve threads `closing_15` took 3 hours 51 minutes with four ECO rounds, of which detailed route 57 minutes, the ECO stage 70 minutes, the own checks about 12 minutes and the sign-off 70 minutes, most of it the kit's DRC (4,138 s) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC in `build/handoff/` (`doc/handoff.rst`) |
 | `make handoff-docs RUN_NAME=...` | regenerates the pinout, the stagger group map, the IR results and the floorplan picture from `build/flow` and the sign-off folder |
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
 | `make bench` | runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` |
 
-`make ci` took 18 minutes (1,059 s) on a clean clone of commit 6db7a5d with an empty HOME, at 8 threads on this machine (15 cores), 27 minutes (1,626 s) on commit 584e3be at 3 threads beside a closing run at 12 threads, about 17 minutes on commit 79fe9ac at 3 threads beside an ECO trial at 12 threads (run `ci_79fe9ac`), and about 23 minutes on commit c8fe16d at 2 threads, niced, beside a closing run at 12 threads (run `ci_c8fe16d`); it runs the bench beside the flow through placement, and the gate-level runs and bad inputs side by side (`CI_JOBS`, default the thread count). Run one after another, the same steps took 33 minutes (1,983 s) at 6 threads on commit 6f89158. `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
+`make ci` took 18 minutes (1,059 s) on a clean clone of commit 6db7a5d with an empty HOME, at 8 threads on this machine (15 cores), 27 minutes (1,626 s) on commit 584e3be at 3 threads beside a closing run at 12 threads, about 17 minutes on commit 79fe9ac at 3 threads beside an ECO trial at 12 threads (run `ci_79fe9ac`), about 23 minutes on commit c8fe16d at 2 threads, niced, beside a closing run at 12 threads (run `ci_c8fe16d`), and 16 minutes on commit 9aae87f at 3 threads, niced, beside `closing_15` (run `ci_9aae87f`); it runs the bench beside the flow through placement, and the gate-level runs and bad inputs side by side (`CI_JOBS`, default the thread count). Run one after another, the same steps took 33 minutes (1,983 s) at 6 threads on commit 6f89158. `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
