@@ -67,3 +67,16 @@ After the run
 ``make handoff-docs RUN_NAME=closing_15`` regenerated the pinout, the stagger group map, the IR results
 and the floorplan picture from the build; they are documents and change no built file. The README,
 ``runs/`` and the integration notes changed after the run too, and no built file reads them.
+
+Not run, and estimates
+----------------------
+
+- The gate-level shift simulation runs the final netlist with fixed cell delays and its own input and
+  sampling times, not with the routed delays; the tester's drive and strobe times rest on the static
+  timing in the stagger group map.
+- The shift IR drop rests on an estimated activity (each flop of a group toggles with probability 0.5 a
+  shift cycle; static IR drop results), not on a simulation of scan patterns.
+- The memories' fast timing view is characterized at -55 C and stands in at -40 C (hand-off views).
+- ``.ci/run`` ran on commit 9aae87f (16 minutes, run ``ci_9aae87f``) and on the records commit fdebd75 that
+  follows the run (20 minutes, run ``ci_fdebd75``), both passing; the later commits change only
+  ``runs/`` and the README.

@@ -103,4 +103,4 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
 | `make bench` | runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` |
 
-`make ci` took 18 minutes (1,059 s) on a clean clone of commit 6db7a5d with an empty HOME, at 8 threads on this machine (15 cores), 27 minutes (1,626 s) on commit 584e3be at 3 threads beside a closing run at 12 threads, about 17 minutes on commit 79fe9ac at 3 threads beside an ECO trial at 12 threads (run `ci_79fe9ac`), about 23 minutes on commit c8fe16d at 2 threads, niced, beside a closing run at 12 threads (run `ci_c8fe16d`), and 16 minutes on commit 9aae87f at 3 threads, niced, beside `closing_15` (run `ci_9aae87f`); it runs the bench beside the flow through placement, and the gate-level runs and bad inputs side by side (`CI_JOBS`, default the thread count). Run one after another, the same steps took 33 minutes (1,983 s) at 6 threads on commit 6f89158. `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
+`make ci` took 18 minutes (1,059 s) on a clean clone of commit 6db7a5d with an empty HOME, at 8 threads on this machine (15 cores), 27 minutes (1,626 s) on commit 584e3be at 3 threads beside a closing run at 12 threads, about 17 minutes on commit 79fe9ac at 3 threads beside an ECO trial at 12 threads (run `ci_79fe9ac`), about 23 minutes on commit c8fe16d at 2 threads, niced, beside a closing run at 12 threads (run `ci_c8fe16d`), 16 minutes on commit 9aae87f at 3 threads, niced, beside `closing_15` (run `ci_9aae87f`), and 20 minutes on commit fdebd75 at 8 threads (run `ci_fdebd75`); it runs the bench beside the flow through placement, and the gate-level runs and bad inputs side by side (`CI_JOBS`, default the thread count). Run one after another, the same steps took 33 minutes (1,983 s) at 6 threads on commit 6f89158. `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
