@@ -231,7 +231,9 @@ module frame_ctrl
   // time limit
   assign limit_reload = (state == IDLE);
   assign timed_out = (limit_prescale == 7'd0) & (limit_count == 16'd1);
-  assign limit_expire = timed_out & (state == LOAD || state == ARM || state == ACQUIRE);
+  // a frame whose acquisition ends in the cycle of its limit has ended its
+  // acquisition: it is neither flagged, counted nor aborted
+  assign limit_expire = timed_out & (state == LOAD || state == ARM || (state == ACQUIRE && !unmix_done));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] wapiti_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 0.0 [get_ports scan_en]
 
-# scan_en changes only while the tester runs the shift clock at 40 ns, and
-# shift mode times it there, so the flow bounds it by that period alone
+# scan_en changes only while the tester runs the shift clock at 40 ns, so the
+# flow bounds it by that period alone; no sign-off mode times it, since each
+# holds it by case analysis (1 in shift, 0 in func and capture)
 set_max_delay 40.0 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
