@@ -73,7 +73,7 @@
       "+test=spi",
       "+test=rx_cfg",
       "+test=afe_clock",
-      "+test=frame_start",
+      "+test=frame_start,limit_end",
       "+test=fifo_full +slow_clk_ns=16"
     ],
     "timescale": "1ns/1ps"

@@ -40,6 +40,10 @@ module wapiti_tb;
   localparam int TIMEOUT_DIRECTED = 100;
   localparam int SHIFT_DIRECTED = 10;
 
+  // limit bisection bracket in clk cycles
+  localparam int LIMIT_LOW = 88 * 128;
+  localparam int LIMIT_HIGH = 96 * 128;
+
   localparam int VECTOR_WORDS = 1 << 18;
   localparam logic [31:0] NO_FILE = 32'hDEAD_F11E;
 
@@ -533,11 +537,8 @@ module wapiti_tb;
   endtask
 
   // a frame that ends with errors and publishes nothing
-  task automatic expect_error_frame(input string what, input logic [5:0] required, input logic [5:0] allowed);
-    logic [31:0] status;
-    logic [31:0] flags;
-
-    wait_frame_end(what, status);
+  task automatic check_error_frame(input string what, input logic [31:0] status, input logic [5:0] required,
+                                   input logic [5:0] allowed, output logic [31:0] flags);
     check_value({what, " IRQ_STATUS"}, status, 32'h2, 32'h3);
     host_read(FRAME_ERR, flags);
     if ((flags[5:0] & required) != required || (flags[5:0] & ~(required | allowed)) != 0 || flags[31:6] != 0) begin
@@ -545,6 +546,14 @@ module wapiti_tb;
     end
     check_register(REPORT_FRAME, published_frame == 0 ? 0 : {15'd0, 1'b1, 16'(published_frame)},
                    32'hFFFF_FFFF, {what, " unpublished"});
+  endtask
+
+  task automatic expect_error_frame(input string what, input logic [5:0] required, input logic [5:0] allowed);
+    logic [31:0] status;
+    logic [31:0] flags;
+
+    wait_frame_end(what, status);
+    check_error_frame(what, status, required, allowed, flags);
   endtask
 
   // vector command streams of the reference model
@@ -1667,6 +1676,164 @@ module wapiti_tb;
     end
   endtask
 
+  // limit in the cycle of the acquisition end
+  task automatic set_four_pens();
+    set_pens(0);
+    pen_code[1] = 1;
+    pen_code_len[1] = 1;
+    pen_chip_len[1] = 1;
+    pen_fw[2] = 32'h38_0000;
+    pen_phase[2] = 32'h11_7E05;
+    pen_fw[3] = 32'h48_0000;
+    pen_phase[3] = 32'h5C_29A0;
+    pen_amp[2][70] = 180;
+    pen_amp[2][71] = 390;
+    pen_amp[2][72] = 240;
+    pen_amp[2][128 + 40] = 310;
+    pen_amp[2][128 + 41] = 350;
+    pen_amp[2][128 + 42] = 110;
+    pen_amp[3][12] = 90;
+    pen_amp[3][13] = 330;
+    pen_amp[3][14] = 290;
+    pen_amp[3][128 + 110] = 260;
+    pen_amp[3][128 + 111] = 400;
+    pen_amp[3][128 + 112] = 200;
+  endtask
+
+  task automatic write_four_slot_page(input int page);
+    for (int i = 0; i < 32; i++) write_words[i] = 0;
+    for (int s = 0; s < 4; s++) begin
+      write_words[2 * s] = pen_fw[s];
+      write_words[2 * s + 1] = slot_word(s);
+      write_words['h10 + 5 * s] = 32'h4000_0000;
+    end
+    host_write_burst(32 * page, 32);
+  endtask
+
+  // the three clocks put in one phase before each start, so that every frame runs the same course
+  task automatic align_afe_clocks();
+    afex_run = 0;
+    afey_run = 0;
+    #(100.0);
+    @(posedge clk);
+    #(1.0);
+    afex_run = 1;
+    afey_run = 1;
+  endtask
+
+  // next rising edges held back, which moves the rest of the frame by the delay
+  task automatic slip_afe_clocks(input realtime delay);
+    fork_delay = delay;
+    fork
+      begin
+        @(posedge afex_clk);
+        afex_run = 0;
+        #(2.0 * afex_half + fork_delay);
+        afex_run = 1;
+      end
+      begin
+        @(posedge afey_clk);
+        afey_run = 0;
+        #(2.0 * afey_half + fork_delay);
+        afey_run = 1;
+      end
+    join
+  endtask
+
+  // the slip makes up the difference between TIMEOUT x 128 and the limit, so the frame is published exactly
+  // when, without the slip, it ends its acquisition no later than limit cycles after its start
+  task automatic limit_frame(input int limit, output bit published);
+    string what;
+    int units;
+    int slip;
+    int syncs_x;
+    int syncs_y;
+    logic [31:0] earlier [0:1];
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [6:0] idle;
+
+    what = $sformatf("limit %0d cycles", limit);
+    units = (limit + 128) / 128;
+    slip = 128 * units - limit;
+    host_write(TIMEOUT, units);
+    host_read_burst(FRAME_ERR, 2);
+    earlier[0] = read_words[0];
+    earlier[1] = read_words[1];
+
+    // start and slip
+    align_afe_clocks();
+    wait_cycles(8);
+    #(2.0);
+    syncs_x = u_afe_x.sync_count;
+    syncs_y = u_afe_y.sync_count;
+    start_frame();
+    while ((u_afe_x.sync_count == syncs_x || u_afe_y.sync_count == syncs_y) && $realtime < frame_start_time + 3000.0) #(10.0);
+    if (u_afe_x.sync_count == syncs_x || u_afe_y.sync_count == syncs_y) report_error({what, ": no sync"});
+    slip_afe_clocks(slip * period_ns);
+
+    wait_frame_end(what, status);
+    published = status[0];
+    idle = {2'(frame_rx.gain), 5'h0F};
+    if (published) begin
+      check_value({what, " IRQ_STATUS"}, status, 32'h1, 32'h3);
+      check_published(what);
+      host_read_burst(FRAME_ERR, 2);
+      check_value({what, " published, FRAME_ERR"}, read_words[0], earlier[0]);
+      check_value({what, " published, COUNTERS"}, read_words[1], earlier[1]);
+      if (afex_ctrl !== idle || afey_ctrl !== idle) begin
+        report_error($sformatf("%s published: AFE controls %h %h, expected %h", what, afex_ctrl, afey_ctrl, idle));
+      end
+    end else begin
+      check_error_frame(what, status, 6'h00, 6'h03, flags);
+      if (flags[1:0] == 2'b00) report_error($sformatf("%s: FRAME_ERR %h flags no axis as timed out", what, flags));
+      check_register(COUNTERS, earlier[1] + 32'h100, 32'hFFFF_FFFF, {what, " timed out,"});
+      poll_status(4, 0, 10, {what, ", X receiver"});
+      poll_status(5, 0, 10, {what, ", Y receiver"});
+    end
+    $display("%0.1f ns: %s, TIMEOUT %0d with the AFE clocks slipped %0d cycles: %s", $realtime, what, units, slip,
+             published ? "published" : "timed out");
+  endtask
+
+  // bisection of the limit down to one cycle, whose published side is the frame that ends in the cycle of
+  // its limit as long as both outcomes were seen
+  task automatic test_limit_end();
+    int timed_out_limit;
+    int published_limit;
+    bit published;
+    bit seen_timed_out;
+    bit seen_published;
+
+    chip_reset();
+    set_four_pens();
+    write_four_slot_page(0);
+    write_settings(RX_DIRECTED, TIMEOUT_DIRECTED);
+    host_write(CTRL, RUN);
+
+    timed_out_limit = LIMIT_LOW;
+    published_limit = LIMIT_HIGH;
+    seen_timed_out = 0;
+    seen_published = 0;
+    while (published_limit - timed_out_limit > 1) begin
+      int limit;
+
+      limit = (timed_out_limit + published_limit) / 2;
+      limit_frame(limit, published);
+      if (published) begin
+        published_limit = limit;
+        seen_published = 1;
+      end else begin
+        timed_out_limit = limit;
+        seen_timed_out = 1;
+      end
+    end
+    if (!seen_timed_out || !seen_published) begin
+      report_error($sformatf("limit sweep from %0d to %0d cycles saw %s, so the limit never met the end",
+                             LIMIT_LOW, LIMIT_HIGH, seen_published ? "no timed-out frame" : "no published frame"));
+    end
+    $display("limit sweep: without a slip the acquisition ends %0d cycles after the start", published_limit);
+  endtask
+
   // run selection
   initial begin
     if ($value$plusargs("test=%s", test_name)) begin
@@ -1684,25 +1851,44 @@ module wapiti_tb;
     clear_tracks();
     build_table();
     $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
-    if (test_name == "afe_clock") afex_run = 0;
-    reset_runs = test_name == "resets" || test_name == "reset_sweep";
     clocks_go = 1;
 
-    case (test_name)
-      "workload": test_workload();
-      "r1_ghost": test_vectors("r1_ghost");
-      "code_align": test_vectors("code_align");
-      "cases": test_cases();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "bist": test_bist();
-      "spi": test_spi();
-      "rx_cfg": test_rx_cfg();
-      "afe_clock": test_afe_clock();
-      "frame_start": test_frame_start();
-      "fifo_full": test_fifo_full();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+    // comma-separated tests in turn
+    begin
+      string rest;
+
+      rest = test_name;
+      while (rest.len() > 0) begin
+        string name;
+        int comma;
+
+        comma = rest.len();
+        for (int i = rest.len() - 1; i >= 0; i--) begin
+          if (rest[i] == ",") comma = i;
+        end
+        name = rest.substr(0, comma - 1);
+        rest = comma < rest.len() ? rest.substr(comma + 1, rest.len() - 1) : "";
+        if (name == "afe_clock") afex_run = 0;
+        reset_runs = name == "resets" || name == "reset_sweep";
+
+        case (name)
+          "workload": test_workload();
+          "r1_ghost": test_vectors("r1_ghost");
+          "code_align": test_vectors("code_align");
+          "cases": test_cases();
+          "resets": test_resets();
+          "reset_sweep": test_reset_sweep();
+          "bist": test_bist();
+          "spi": test_spi();
+          "rx_cfg": test_rx_cfg();
+          "afe_clock": test_afe_clock();
+          "frame_start": test_frame_start();
+          "fifo_full": test_fifo_full();
+          "limit_end": test_limit_end();
+          default: report_error($sformatf("unknown test %s", name));
+        endcase
+      end
+    end
 
     $display("FIGURE cycles %0d", cycles);
     if (error_count == 0) begin
