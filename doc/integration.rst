@@ -192,7 +192,7 @@ A frame with any flag is not published, so the report registers keep the last go
 Memory BIST
 -----------
 
-Clear ``CTRL.FRAME_EN`` and write 1 to ``COMMAND.BIST_START``. BIST waits until no frame is acquiring, unmixing, peaking or tracking, then runs March C- on all 11 macros in about 2,600 ``clk`` cycles (19 us). Frame starts are ignored while BIST is pending or running. At the end ``bist_done`` rises, ``bist_fail`` shows whether any macro failed, ``BIST_RESULT`` names each failing macro and ``IRQ_STATUS.BIST_DONE`` is set.
+Clear ``CTRL.FRAME_EN`` and write 1 to ``COMMAND.BIST_START``. BIST waits until no frame is acquiring, unmixing, peaking or tracking, then runs March C- on all 11 macros, during which ``bist_done`` is low for 2,567 ``clk`` cycles (18.9 us). Frame starts are ignored while BIST is pending or running. At the end ``bist_done`` rises, ``bist_fail`` shows whether any macro failed, ``BIST_RESULT`` names each failing macro and ``IRQ_STATUS.BIST_DONE`` is set.
 
 BIST leaves every macro at 0, which in CFG means P of 1 and every slot disabled. Both CFG pages must be written again before frames are enabled. While BIST is pending or running, host reads of CFG return 0 and writes are dropped.
 
@@ -243,7 +243,7 @@ BIST
 
 1. Hold ``test_mode`` and ``scan_en`` low, run ``clk`` at 136 MHz and both AFE clocks at 25 MHz, and hold ``rst_n`` low for at least 200 ns.
 2. Release ``rst_n`` and write 1 to ``COMMAND.BIST_START`` (bit 1 of 0x102) over SPI.
-3. Wait for ``bist_done``, about 2,600 ``clk`` cycles after the write. ``bist_fail`` is then valid, and ``BIST_RESULT`` (0x10E) flags each failing macro: ACC 0 to 7, AMP 0 and 1, and CFG.
+3. Wait for ``bist_done``. It is low from the cycle after BIST starts, a few cycles after the write, and rises 2,567 ``clk`` cycles later. ``bist_fail`` is then valid, and ``BIST_RESULT`` (0x10E) flags each failing macro: ACC 0 to 7, AMP 0 and 1, and CFG.
 
 ``bist_done`` and ``bist_fail`` stay until the next BIST start or reset. The temperature sensor and the process monitor in the keep-out are read by production test through connections that chip integration provides.
 

@@ -29,7 +29,7 @@ Pins
    * - ``spi_cs_n``
      - in
      - N
-     - SPI chip select, active low.
+     - SPI chip select, active low. It falls at least 37 ns before the first rising edge of ``spi_sclk``, rises no earlier than its last falling edge, and stays high at least 37 ns.
    * - ``spi_mosi``
      - in
      - N
@@ -203,7 +203,7 @@ The prediction is ``pred = sat16(pos + vel)`` on each axis, and ``vel`` is 0 whi
 Frame
 -----
 
-A frame starts at a synchronized rising edge of ``vsync`` when ``CTRL.VSYNC_EN`` is 1, or when the frame timer expires. The frame timer counts ``FRAME_PERIOD x 128`` core cycles and restarts at every frame start and at every ``vsync`` rising edge while ``VSYNC_EN`` is 1. A write to ``FRAME_PERIOD`` applies from the next restart. With ``VSYNC_EN`` 1 it therefore starts a frame only when VSYNC has been missing for a whole period, and then it sets ``STATUS.VSYNC_MISSING``, which the next ``vsync`` edge clears. No frame starts while ``CTRL.FRAME_EN`` is 0, and no start is counted then.
+A frame starts at a synchronized rising edge of ``vsync`` when ``CTRL.VSYNC_EN`` is 1, or when the frame timer expires. The frame timer counts ``FRAME_PERIOD x 128`` core cycles. It restarts at every expiry, whether that start is taken or ignored, and at every ``vsync`` rising edge while ``VSYNC_EN`` is 1. A write to ``FRAME_PERIOD`` applies from the next restart. While ``CTRL.FRAME_EN`` is 0 the timer is held, and it counts a whole period from the write that sets ``FRAME_EN``. With ``VSYNC_EN`` 1 the timer therefore expires only when VSYNC has been missing for a whole period. ``STATUS.VSYNC_MISSING`` is set at every expiry while ``VSYNC_EN`` is 1, whether that start is taken or ignored, and a ``vsync`` rising edge while ``VSYNC_EN`` is 1 clears it. No frame starts while ``CTRL.FRAME_EN`` is 0, and no start is counted then.
 
 A start is taken when no frame is acquiring or unmixing and no BIST is pending or running. Otherwise it is ignored, ``COUNTERS.IGNORED`` counts it and ``IRQ_STATUS.START_IGNORED`` is set. A taken start does the following, in order:
 
@@ -217,7 +217,7 @@ The unmixer works through each bank of each axis as soon as its dwell has passed
 Errors
 ~~~~~~
 
-A frame that has not ended its acquisition ``TIMEOUT x 128`` core cycles after its start is ended. Each axis that has not finished is flagged, and its receiver gets a soft reset pulse, which also clears its FIFO. No start is sent to that receiver until its AFE domain reports that it has left reset, and the axis stays flagged in each frame until then. An axis that dropped a sample pair on a full FIFO is flagged too. A frame with any flag is not published: ``FRAME_ERR`` holds its flags and ``IRQ_STATUS.FRAME_ERROR`` is set. An axis that was not started is also flagged as timed out when the frame ends by its time limit.
+A frame that has not ended its acquisition ``TIMEOUT x 128`` core cycles after its start is ended. Each axis that has not finished is flagged, and its receiver gets a soft reset pulse, which also clears its FIFO. No start is sent to that receiver until its AFE domain reports that it has left reset, and the axis stays flagged in each frame until then. An axis that dropped a sample pair on a full FIFO is flagged too. A dropped pair is flagged when the axis writes its next pair of that frame. One that holds the last sample of a dwell leaves the frame to end by its time limit. A frame with any flag is not published: ``FRAME_ERR`` holds its flags and ``IRQ_STATUS.FRAME_ERROR`` is set. An axis that was not started is also flagged as timed out when the frame ends by its time limit.
 
 Resets
 ------
@@ -239,7 +239,7 @@ Resets
      - As ``SRST``, for each unfinished axis, for 8 ``clk`` cycles.
      - Fixed.
 
-No port accepts a transfer while the logic behind it is in reset. Each domain leaves reset two rising edges of its clock after ``rst_n`` rises. The SPI target accepts a transaction whose ``spi_cs_n`` falls after the third rising ``clk`` edge that follows the rise of ``rst_n`` (22 ns always suffices), one cycle after the core has left reset, which is the first access that the port can take. It ignores a transaction whose ``spi_cs_n`` fell before the core left reset, until ``spi_cs_n`` has been high. One that starts in the cycle between may be taken either way, because ``spi_cs_n`` passes a synchronizer whose flops are still in reset at the edge on which the core leaves it. After a soft reset of a receiver, its axis takes part in the first frame that starts after ``STATUS`` shows the receiver out of reset. A receiver in reset drives ``ctrl`` low.
+No port accepts a transfer while the logic behind it is in reset. Each domain leaves reset two rising edges of its clock after ``rst_n`` rises. The SPI target accepts a transaction whose ``spi_cs_n`` falls after the third rising ``clk`` edge that follows the rise of ``rst_n``, one cycle after the core has left reset, which is the first access that the port can take. At the pins a fall 30 ns after the rise of ``rst_n`` always suffices, because three periods and the 7.35 ns by which the paths of the two pins may differ add up to 29.4 ns. The target ignores a transaction whose ``spi_cs_n`` fell before the core left reset, until ``spi_cs_n`` has been high. One that starts in the cycle between may be taken either way, because ``spi_cs_n`` passes a synchronizer whose flops are still in reset at the edge on which the core leaves it. After a soft reset of a receiver, its axis takes part in the first frame that starts after ``STATUS`` shows the receiver out of reset. A receiver in reset drives ``ctrl`` low.
 
 SPI
 ---
@@ -261,7 +261,7 @@ The SPI target is a mode 0 target oversampled by ``clk``. A transaction starts w
    * - next four
      - One 32-bit word, most significant byte first. The address then increments, wrapping from 0xFFF to 0, and the next four bytes are the next word.
 
-A command with bits 6:4 not 0 is ignored to the end of the transaction. A write takes effect when the fourth byte of its word is complete, and a word cut short by ``spi_cs_n`` is dropped. MISO changes after the synchronized rising edge of ``spi_sclk``: each data bit is driven after the rising edge that precedes the edge on which the host samples it, and the first bit after ``spi_cs_n`` falls is 0. A read fetches its first word when the address byte is complete, and each next word during the word before it.
+A command with bits 6:4 not 0 is ignored to the end of the transaction. MOSI is ignored from the dummy byte of a read on. A write takes effect when the fourth byte of its word is complete, and a word cut short by ``spi_cs_n`` is dropped. MISO changes after the synchronized rising edge of ``spi_sclk``: each data bit is driven after the rising edge that precedes the edge on which the host samples it, and the first bit after ``spi_cs_n`` falls is 0. A read fetches its first word when the address byte is complete, and each next word during the word before it.
 
 Register map
 ------------
@@ -315,7 +315,7 @@ Word addresses. Unlisted addresses read 0 and ignore writes. Reserved bits read 
    * - 0x108
      - TIMEOUT
      - RW
-     - [15:0] frame time limit in units of 128 ``clk`` cycles (2126, 2.0 ms). 0 is taken as 1.
+     - [15:0] frame time limit in units of 128 ``clk`` cycles (2126, 2.0 ms). 0 is taken as 1. TIMEOUT applies from the next taken start.
    * - 0x109
      - UNMIX_CFG
      - RW
@@ -327,7 +327,7 @@ Word addresses. Unlisted addresses read 0 and ignore writes. Reserved bits read 
    * - 0x10B
      - GATE
      - RW
-     - [15:0] GATE (1024), [19:16] MISS_LIMIT (3). MISS_LIMIT 0 is taken as 1.
+     - [15:0] GATE (1024), [19:16] MISS_LIMIT (3). MISS_LIMIT 0 is taken as 1. THRESH and GATE are read as each frame is tracked, so a write during tracking may reach only some slots of that frame.
    * - 0x10C
      - FRAME_ERR
      - RO
@@ -335,7 +335,7 @@ Word addresses. Unlisted addresses read 0 and ignore writes. Reserved bits read 
    * - 0x10D
      - COUNTERS
      - RW
-     - [7:0] ignored starts, [15:8] timed-out frames, [23:16] X overflow events, [31:24] Y overflow events. Each saturates at 255. Any write clears all four.
+     - [7:0] ignored starts, [15:8] timed-out frames, [23:16] X overflow events, [31:24] Y overflow events. A run of consecutive pairs dropped on a full FIFO counts as one event, when the axis writes its next pair of that frame. Each saturates at 255. Any write clears all four.
    * - 0x10E
      - BIST_RESULT
      - RO
@@ -363,7 +363,7 @@ Word addresses. Unlisted addresses read 0 and ignore writes. Reserved bits read 
    * - 0x121
      - PERF_LINE
      - RO
-     - [7:0] the longest time in ``clk`` cycles that the unmixer took for one line in the last frame that ended its acquisition, measured from the start of one line's computation to the start of the next.
+     - [7:0] the longest time in ``clk`` cycles that the unmixer took for one line in the last frame that ended its acquisition, measured from the start of one line's computation to the start of the next. A frame ended by its time limit also updates PERF_LINE, PERF_BUSY and PERF_SPAN, from what it acquired.
    * - 0x122
      - PERF_BUSY
      - RO
@@ -413,7 +413,7 @@ Where requests meet
    * - BIST start and frames
      - BIST_START sets a request. BIST starts when no frame is acquiring, unmixing, peaking or tracking and the correlator pipeline is empty. Frame starts are ignored while the request is pending and while BIST runs. BIST writes every word of every macro, so the host must rewrite CFG afterwards.
    * - Soft reset and traffic
-     - Samples of that axis in the FIFO or not yet written are lost, samples already in the correlator pipeline complete, and a running frame times out with that axis flagged. A start is not sent to the axis while it is in reset.
+     - Samples of that axis in the FIFO or not yet written are lost, samples already in the correlator pipeline complete, and a running frame that still needs the lost samples times out with that axis flagged. A soft reset that is set in ``CTRL`` at least 14 ``clk`` cycles after the rising edge of the axis's AFE clock that captures its last dwell word at the pins leaves that axis's frame to finish, and a nearer one may go either way. The 14 cycles follow from the RTL and the crossing constraints, and cover the receiver's path from that edge until the last pair has left the FIFO: one AFE period to the FIFO write, at most three ``clk`` periods for the pointer's crossing bound and its two synchronizer stages, and at most five cycles of arbitration in the merge, 98.8 ns in all. The rest of the axis's completion does not depend on the receiver. A start is not sent to the axis while it is in reset.
    * - IRQ_STATUS event and a write of 1 to clear
      - In the same cycle the event wins, so the bit stays set.
    * - COUNTERS event and a write
@@ -421,12 +421,12 @@ Where requests meet
    * - BIST_START while BIST is pending or running
      - Ignored.
    * - Frame start and page swap
-     - A swap requested before the cycle of a taken frame start applies to that frame. One requested in that cycle or later applies to the next taken start.
+     - A swap requested before the cycle of a taken frame start applies to that frame. One requested in that cycle or later applies to the next taken start. These cycles are counted inside the chip, where a write acts two registers after the synchronized SCLK edge that completes it and a start is taken in the cycle of the synchronized ``vsync`` edge. At the pins, a swap whose last rising SCLK edge comes at least 5 ``clk`` cycles before the rising ``vsync`` edge applies to that frame. One whose edge comes at or after the ``vsync`` edge applies to the next, and one between may apply to either.
 
 Memory BIST
 -----------
 
-Writing BIST_START runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 11 macros at once, through their BIST ports, in about 2,600 ``clk`` cycles. Accumulator macros are written through port B and read through port A. ``MEN`` and ``BIST_MEN`` are low for a cycle on each side of a change of ``BIST_EN``. When the run ends, ``bist_done`` rises, ``bist_fail`` shows whether any macro failed, ``BIST_RESULT`` gives each macro's flag and ``IRQ_STATUS.BIST_DONE`` is set. Every macro holds 0 in every bit afterwards.
+Writing BIST_START runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 11 macros at once, through their BIST ports. Accumulator macros are written through port B and read through port A. ``MEN`` and ``BIST_MEN`` are low for a cycle on each side of a change of ``BIST_EN``. ``bist_done`` falls in the cycle after BIST starts and rises 2,567 cycles later, when the run ends. ``bist_fail`` then shows whether any macro failed, ``BIST_RESULT`` gives each macro's flag and ``IRQ_STATUS.BIST_DONE`` is set. Every macro holds 0 in every bit afterwards.
 
 Test mode
 ---------

@@ -98,7 +98,7 @@ Amplitudes
    The four 16-bit amplitudes of a line form one 64-bit word. Frame f writes AMP page f mod 2, so peak and track of one frame read one macro while the next frame's unmixer writes the other.
 
 Peak and track time
-   A frame start is taken while peak and track of the previous frame still run. Frame f's page is written again by frame f + 2, whose first bank can complete no earlier than one shortest frame (16 x 32 instants x 160 ns = 81.9 us) plus one shortest dwell (5.1 us) after frame f has ended its acquisition. Peak and track must therefore finish within 11,000 cycles (80.9 us) of frame f's acquisition end. Reading the 256 AMP words takes 256 cycles.
+   A frame start is taken while peak and track of the previous frame still run, and frame f's page is written again by frame f + 2. Frame f + 1 can last only 128 cycles, when a time limit of one unit ends it, and the soft reset that the limit gives both receivers keeps them from frame f + 2 until about 146 cycles after frame f's acquisition end. Frame f + 2 then completes its first bank after its start and sync latency and one shortest dwell (696 cycles), about 880 cycles after frame f's acquisition end, and the unmixer writes the first line of that bank about 80 cycles later. Frame f + 2 therefore writes frame f's page no earlier than about 960 cycles after frame f's acquisition end, and ``peak_find`` must have read the page by then. By the fixed sequences of ``peak_find`` (131 cycles an axis scan and up to 15 a pen) and ``track`` (20 cycles), its reads end at most 370 cycles after the acquisition end, and ``track`` publishes at most 405 cycles after it, when every pen's interpolation takes the longest division. The budget of about 960 cycles therefore holds with 590 cycles to spare. A simulation of the workload run with probes on the last AMP read and on publication, which are not part of the testbench, reached both bounds, 370 and 405 cycles.
 
 Sum-frequency leakage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -294,7 +294,7 @@ Test modes
 Memory BIST
 ~~~~~~~~~~~
 
-``mbist`` runs March C- on all 11 macros at once through their BIST ports: 10 operations per address, 2,560 cycles for 256 addresses, about 2,600 cycles with its overhead. One sequencer broadcasts the address, operation and pattern bit to a collar in each memory wrapper, which registers the broadcast near its macro, expands the pattern to the word width, compares the read data and keeps a fail flag. The broadcast keeps the nets that cross the accumulator rows few (design review, finding R11). BIST starts only with frames stopped and the pipeline empty, and it holds ``MEN`` and ``BIST_MEN`` low for one cycle on each side of a change of ``BIST_EN``, as the macro's datasheet requires (design review, finding R4). Every macro holds 0 afterwards, so CFG must be written again.
+``mbist`` runs March C- on all 11 macros at once through their BIST ports. Ten operations per address take 2,560 cycles for 256 addresses. With one cycle each to clear the collars, enter BIST mode, leave it and exit, and three to drain the last reads, ``bist_done`` is low for 2,567 cycles. One sequencer broadcasts the address, operation and pattern bit to a collar in each memory wrapper, which registers the broadcast near its macro, expands the pattern to the word width, compares the read data and keeps a fail flag. The broadcast keeps the nets that cross the accumulator rows few (design review, finding R11). BIST starts only with frames stopped and the pipeline empty, and it holds ``MEN`` and ``BIST_MEN`` low for one cycle on each side of a change of ``BIST_EN``, as the macro's datasheet requires (design review, finding R4). Every macro holds 0 afterwards, so CFG must be written again.
 
 Scan
 ~~~~

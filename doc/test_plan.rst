@@ -97,8 +97,8 @@ Runs
      - R8: 47 writes of ``RX_CFG`` that alternate between two settings (``SYNC_LAT`` 7 and 8, ``SETTLE`` 1 and 3, ``GAIN`` 1 and 2), with VSYNC at each cycle from 48 to 4 cycles before the write's last SCLK edge, and once long before and once long after. The bank sequence and gain seen by both AFEs must match entirely the old or entirely the new setting, the same one at both, and the old one and the new one at the two ends. ``TIMEOUT`` ends each frame after bank 1.
    * - ``+test=afe_clock``
      - R5: ``afex_clk`` starts only after configuration (X flagged not started). The first start after ``STATUS`` shows the X receiver out of reset takes X and publishes exact reports. ``afex_clk`` stopped in mid-dwell for longer than ``TIMEOUT``: X timed out, its controls low with the clock stopped, X flagged not started while it stays stopped, then resumed with the X pen moved. A start at the moment of resumption either publishes exact reports or flags X not started, and the next frame has the new X positions. Soft resets with each receiver after an odd and after an even number of frames since its last reset (X after one and after two, Y after six and after one), with no sync before the next VSYNC and a clean frame after each.
-   * - ``+test=frame_start``
-     - VSYNC with ``FRAME_EN`` low. An early VSYNC (ignored, ``COUNTERS``, ``START_IGNORED``, the running frame unchanged). The idle page written in two bursts with a VSYNC between them and the swap requested afterwards: the frame uses the old page entirely and the next frame the new one, with ``STATUS`` and ``COMMAND`` showing the pending swap and the active page. A frame started by the frame timer 160 x 128 cycles after a VSYNC start, with VSYNC then missing (``VSYNC_MISSING`` set, then cleared by the next VSYNC, which comes before the timer expires again). A timer-driven frame with ``VSYNC_EN`` 0, ``FRAME_PERIOD x 128`` cycles after a VSYNC start within 200 ns. ``FRAME_PERIOD`` is always written before the start that restarts the timer, because the interface manual leaves open whether a write applies to a running count. ``FRAME_PERIOD`` 0 with frames idle: the timer starts a frame within 5 us of ``FRAME_EN`` rising, as it does for a period of 1 (128 cycles).
+   * - ``+test=frame_start,limit_end``
+     - ``frame_start``: VSYNC with ``FRAME_EN`` low. An early VSYNC (ignored, ``COUNTERS``, ``START_IGNORED``, the running frame unchanged). The idle page written in two bursts with a VSYNC between them and the swap requested afterwards: the frame uses the old page entirely and the next frame the new one, with ``STATUS`` and ``COMMAND`` showing the pending swap and the active page. A frame started by the frame timer 160 x 128 cycles after a VSYNC start, with VSYNC then missing (``VSYNC_MISSING`` set, then cleared by the next VSYNC, which comes before the timer expires again). A timer-driven frame with ``VSYNC_EN`` 0, ``FRAME_PERIOD x 128`` cycles after a VSYNC start within 200 ns. ``FRAME_PERIOD`` is always written before the start that restarts the timer, because a write applies only from the next restart. ``FRAME_PERIOD`` 0 with frames idle: the timer starts a frame within 5 us of ``FRAME_EN`` rising, as it does for a period of 1 (128 cycles). ``limit_end``: four enabled slots with ``CODE_PERIOD`` 1 and the directed ``RX_CFG``, and a time limit that meets the acquisition end in one ``clk`` cycle. Before each start the AFE clocks are stopped and restarted on one ``clk`` phase, so that every frame runs the same course. After both AFEs have seen sync, their next rising edges are held back by a whole number of ``clk`` periods, which moves the acquisition end against the limit one cycle at a time. A bisection of the limit from 88 x 128 to 96 x 128 cycles down to one cycle (10 frames) judges every frame. A published frame must give exact reports with ``FRAME_ERR``, ``COUNTERS`` and the AFE controls unchanged. A timed-out frame must flag an axis as timed out and raise ``COUNTERS[15:8]`` by exactly one. The run fails if the bisection never sees both outcomes.
    * - ``+test=fifo_full +slow_clk_ns=16``
      - One frame at full rate, then one with ``clk`` slowed to 16 ns after its start, which is slower than the samples arrive: both overflow flags, both overflow counters, no publication. ``clk`` returns to 7.35 ns, and the next frame is exact with no overflow. A third frame has ``clk`` slowed for 0.4 us in every 4 to 5 us, so that samples queue in the FIFOs and drain again. Because the interface manual does not give the FIFO depth, that frame must either publish exact reports or be flagged for overflow alone. With the 8-pair FIFOs it publishes. The run's own plusarg sets the slow period, because ``+period_ns`` is appended to every run.
 
