@@ -135,11 +135,12 @@ test-check-floorplan:
 	done
 
 # clock trees, routing and the final database
-.PHONY: cts global-route route eco final
+.PHONY: cts global-route route eco area final
 cts: $(FLOW_DIR)/11_cts.odb
 global-route: $(FLOW_DIR)/12_grt.odb
 route: $(FLOW_DIR)/13_route.odb
 eco: $(FLOW_DIR)/13_eco.odb
+area: $(FLOW_DIR)/13_area.odb
 final: $(FLOW_DIR)/final.odb
 
 $(STAMPS)/cts.sha: $(FLOW_DIR)/10_place.odb flow/cts.tcl flow/corner_timing.tcl $(COMMON) $(SDC_DEPS) FORCE
@@ -151,7 +152,10 @@ $(STAMPS)/route.sha: $(FLOW_DIR)/12_grt.odb flow/detail_route.tcl flow/routing.t
 $(STAMPS)/eco.sha: $(FLOW_DIR)/13_route.odb flow/eco.tcl flow/routing.tcl $(COMMON) $(SDC_DEPS) \
   sdc/wapiti_shift.sdc sdc/wapiti_capture.sdc FORCE
 	@$(PYTHON) flow/stamp.py $@ "" $(filter-out FORCE,$^)
-$(STAMPS)/final.sha: $(FLOW_DIR)/13_eco.odb flow/final.tcl flow/routing.tcl $(COMMON) $(SDC_DEPS) FORCE
+$(STAMPS)/area.sha: $(FLOW_DIR)/13_eco.odb flow/area_eco.tcl flow/eco.tcl flow/routing.tcl $(COMMON) $(SDC_DEPS) \
+  sdc/wapiti_shift.sdc sdc/wapiti_capture.sdc FORCE
+	@$(PYTHON) flow/stamp.py $@ "" $(filter-out FORCE,$^)
+$(STAMPS)/final.sha: $(FLOW_DIR)/13_area.odb flow/final.tcl flow/routing.tcl $(COMMON) $(SDC_DEPS) FORCE
 	@$(PYTHON) flow/stamp.py $@ "" $(filter-out FORCE,$^)
 
 # the tree, then timing at each corner in a session of its own
@@ -177,6 +181,12 @@ $(FLOW_DIR)/13_route.odb: $(STAMPS)/route.sha
 $(FLOW_DIR)/13_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,13_eco,$(FLOW_ENV) $(OPENROAD) flow/eco.tcl)
 	@grep -E '^(eco (round|summary|sizing)|route|antenna|hold buffers)' $(LOGS)/13_eco.log
+
+# synthesized cells with room made smaller where a region is over the floorplan check's bound, since the
+# repairs of the tree and global route stages resize them too; then their nets are routed again
+$(FLOW_DIR)/13_area.odb: $(STAMPS)/area.sha
+	$(call run_stage,13_area,$(FLOW_ENV) $(OPENROAD) flow/area_eco.tcl)
+	@grep -E '^(area|route|antenna)' $(LOGS)/13_area.log
 
 # the final database, DEF and netlists, with slow-corner timing on extracted parasitics
 $(FLOW_DIR)/final.odb: $(STAMPS)/final.sha

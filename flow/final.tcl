@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/routing.tcl
 set ::clock_tree_built 1
-load_stage 13_eco
+load_stage 13_area
 
 # the database and DEF come before any extraction, which drops the router's patches
 write_db $flow_dir/final.odb
