@@ -324,7 +324,7 @@ Hand-off documents
 Open items
 ----------
 
-The design is signed off: the sign-off run of run ``closing_15`` gives SIGNOFF PASS, and every check of its
+The design is signed off: the sign-off run of run ``closing_16`` gives SIGNOFF PASS, and every check of its
 final layout passes. What bears on integration, from that run:
 
 .. list-table::
@@ -335,16 +335,16 @@ final layout passes. What bears on integration, from that run:
      - Figure
      - Bearing on integration
    * - Functional setup at the slow corner
-     - +0.060 ns, reference generator 2's ``g_axis[1].ahead_q[22]`` from the slot's frequency word
-     - 136 MHz is met at 1.08 V and 125 C with 60 ps to spare: a core clock more than about 0.8% faster
-       than 136 MHz misses setup at the slow corner. Typical (+2.925 ns) and fast (+4.419 ns) have more.
+     - +0.072 ns, lane 0's ACC read data to the lane's write data
+     - 136 MHz is met at 1.08 V and 125 C with 72 ps to spare: a core clock more than about 1% faster than
+       136 MHz misses setup at the slow corner. Typical (+2.887 ns) and fast (+4.376 ns) have more.
    * - Hold at the fast corner
-     - func +0.053 ns (AMP1's data input), shift and capture +0.065 ns
+     - func +0.067 ns, shift and capture +0.059 ns
      - Met in every mode and corner; the smallest margins are at fast.
    * - Capture port skew
-     - 0.883 ns at slow against 1.2 ns (lane 5's ``wr_data[30]``)
+     - 0.926 ns at slow against 1.2 ns (``u_track.g_slot[0].vel_x_q[8]``)
      - Within the specification's 1.2 ns; the largest share of the budget is taken at the slow corner.
 
-The functional IR drop is 1.09% (VSS) at 61.0 mW against 1.6%, and the shift IR drop of the final layout
-checks 1.51% on VDD and 1.80% on VSS at fast, 1.40% and 1.75% at slow, against 2%. The shift IR activity is
+The functional IR drop is 1.04% (VSS) at 61.4 mW against 1.6%, and the shift IR drop of the final layout
+checks 1.67% on VDD and 1.59% on VSS at fast, 1.55% and 1.50% at slow, against 2%. The shift IR activity is
 an estimate, not a simulation of scan patterns.

@@ -125,7 +125,7 @@ The workload run prints the following after its last frame. Each comes from regi
 Results
 -------
 
-The table below comes from ``signoff run --only bench``, which passed all twelve runs, with the capture-mode part of ``bist`` in place. The times are Verilator's wall times of each run, 23.1 s together against the 40 s allowed. The capture-mode part adds 22,190 ``clk`` cycles and about 0.3 s to ``bist``. Built as the sign-off's gate-level check builds it, ``bist`` also passed on the final netlist of the last clean rebuild from three random starts and from all ones. The gate-level check itself has not been run with it.
+The table below comes from the bench check of the sign-off in run ``closing_16`` (``signoff run --record`` at 12 threads), which passed all twelve runs. The times are Verilator's wall times of each run, 45.8 s together beside the sign-off's other checks, against the check's aim of 40 s. Over that aim the check notes that its gate-level and mutant runs become slow, and fails nothing. The capture-mode part adds 22,190 ``clk`` cycles and about 0.3 s to ``bist``. Built as the sign-off's gate-level check builds it, ``bist`` also passed on the final netlist of the last clean rebuild from three random starts and from all ones. The gate-level check itself has not been run with it.
 
 .. list-table::
    :header-rows: 1
@@ -137,51 +137,51 @@ The table below comes from ``signoff run --only bench``, which passed all twelve
      - ``clk`` cycles
    * - ``test=workload``
      - pass
-     - 1.8
+     - 2.9
      - 158,684
    * - ``test=r1_ghost``
      - pass
-     - 0.9
+     - 1.1
      - 58,567
    * - ``test=code_align``
      - pass
-     - 0.7
+     - 1.3
      - 57,990
    * - ``test=cases``
      - pass
-     - 1.8
+     - 3.8
      - 173,413
    * - ``test=resets``
      - pass
-     - 2.7
+     - 4.9
      - 225,220
    * - ``test=reset_sweep,seed=1``
      - pass
-     - 4.8
+     - 10.9
      - 345,698
    * - ``test=bist``
      - pass
-     - 1.5
+     - 2.0
      - 148,264
    * - ``test=spi``
      - pass
-     - 1.6
+     - 2.3
      - 170,256
    * - ``test=rx_cfg``
      - pass
-     - 1.3
+     - 2.5
      - 121,051
    * - ``test=afe_clock``
      - pass
-     - 2.4
+     - 4.1
      - 199,353
-   * - ``test=frame_start``
+   * - ``test=frame_start,limit_end``
      - pass
-     - 2.5
-     - 199,521
+     - 7.8
+     - 399,885
    * - ``test=fifo_full,slow_clk_ns=16``
      - pass
-     - 1.1
+     - 2.0
      - 96,669
 
 The workload run gives ``busy_pct`` 73.50, ``dropped_samples`` 0 and ``unmix_line_cycles`` 32.
