@@ -6,7 +6,7 @@ Wapiti-PDC is the pen digitizer controller of an interactive whiteboard, built i
 
 ## Targets and results
 
-**Signed off: SIGNOFF PASS for `wapiti`, 29 checks passed**, the lock compared, in run `closing_16` at commit c451202. The run is `make -k signoff THREADS=12` in a clean clone of commit 08aa46c beside the locked limits, from synthesis through the ECO stage (22:51 to 01:50). The clone was then moved forward to c451202, which adds the area stage and changes only the testbench and documents besides, so that make redid no earlier stage, and the same command went on from the area stage to the sign-off (02:04 to 03:24). Every own check on its final database passes: the floorplan and scan check, the gate-level shift, BIST and four-state reset runs, the hold-buffer share, the pinout and the shift IR drop. The hand-off views pass `make handoff-check` (`closing_16_handoff`), and the hand-off documents are made from this run. Release: see "Release". `runs/closure.rst` ("Twelfth round") gives the run, `runs/runs.csv` every run.
+**Signed off: SIGNOFF PASS for `wapiti`, 29 checks passed**, the lock compared, in run `closing_16` at commit c451202. The run is `make -k signoff THREADS=12` in a clean clone of commit 08aa46c beside the locked limits, from synthesis through the ECO stage (22:51 to 01:50). The clone was then moved forward to c451202, which adds the area stage and changes only the testbench and documents besides, so that make redid no earlier stage, and the same command went on from the area stage to the sign-off (02:04 to 03:24). Every own check on its final database passes: the floorplan and scan check, the gate-level shift, BIST and four-state reset runs, the hold-buffer share, the pinout and the shift IR drop. The hand-off views pass `make handoff-check` (`closing_16_handoff`), and the hand-off documents are made from this run. Release 1.1: see "Release". `runs/closure.rst` ("Twelfth round") gives the run, `runs/runs.csv` every run.
 
 | target | specification | measured (`closing_16`) | source |
 |---|---|---|---|
@@ -68,7 +68,7 @@ Tried and not kept: the fifth round's floorplan changes (commits a88e792 to f5aa
 
 ## Release
 
-Release 1.0 is built by `closing_15` (commit 9aae87f) and judged by `signoff run signoff/wapiti.toml --release` on that build, 11:54 to 12:27 at `-j 10`: **SIGNOFF PASS wapiti: 30 passed** (the record check among them; not applicable: frozen, rebuilt, levels, faults). **Release 1.0 is made from commit 9aae87f.** `runs/release_1_0.rst` gives the clean rebuild's command, thread count, time, verdict and each own script's result.
+Release 1.1 is built by `closing_16` (commit c451202) and judged by `signoff run signoff/wapiti.toml --release` on that build, 03:24 to 03:51 at `-j 12`: **SIGNOFF PASS wapiti: 30 passed** (the record check among them; not applicable: frozen, rebuilt, levels, faults). **Release 1.1 is made from commit c451202** (tag `v1.1`). `runs/release_1_1.rst` gives the build's commands, thread count, times, verdict and each own script's result, and what was not run. Release 1.0 (commit 9aae87f, `runs/release_1_0.rst`) lacks the mend of the time limit in the cycle of the acquisition end.
 
 ## Layout of the repository
 
@@ -105,4 +105,4 @@ The project needs the `signoff` command (version 1.6), which is the project's si
 | `make model` | regenerates the testbench vectors from `tests/cases/*.json` |
 | `make bench` | runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` |
 
-`make ci` took 18 minutes (1,059 s) on a clean clone of commit 6db7a5d with an empty HOME, at 8 threads on this machine (15 cores), 27 minutes (1,626 s) on commit 584e3be at 3 threads beside a closing run at 12 threads, about 17 minutes on commit 79fe9ac at 3 threads beside an ECO trial at 12 threads (run `ci_79fe9ac`), about 23 minutes on commit c8fe16d at 2 threads, niced, beside a closing run at 12 threads (run `ci_c8fe16d`), 16 minutes on commit 9aae87f at 3 threads, niced, beside `closing_15` (run `ci_9aae87f`), 20 minutes on commit fdebd75 at 8 threads (run `ci_fdebd75`), 22 minutes on commit 23f00fc and 20 minutes on commit c451202 at 3 threads, niced, beside `closing_16` (runs `ci_23f00fc`, `ci_c451202`); it runs the bench beside the flow through placement, and the gate-level runs and bad inputs side by side (`CI_JOBS`, default the thread count). Run one after another, the same steps took 33 minutes (1,983 s) at 6 threads on commit 6f89158. `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
+`make ci` took 18 minutes (1,059 s) on a clean clone of commit 6db7a5d with an empty HOME, at 8 threads on this machine (15 cores), 27 minutes (1,626 s) on commit 584e3be at 3 threads beside a closing run at 12 threads, about 17 minutes on commit 79fe9ac at 3 threads beside an ECO trial at 12 threads (run `ci_79fe9ac`), about 23 minutes on commit c8fe16d at 2 threads, niced, beside a closing run at 12 threads (run `ci_c8fe16d`), 16 minutes on commit 9aae87f at 3 threads, niced, beside `closing_15` (run `ci_9aae87f`), 20 minutes on commit fdebd75 at 8 threads (run `ci_fdebd75`), 22 minutes on commit 23f00fc, 20 minutes on commit c451202 and 20 minutes on commit 4279d9a at 3 threads, niced, beside `closing_16` and its release run (runs `ci_23f00fc`, `ci_c451202`, `ci_4279d9a`); it runs the bench beside the flow through placement, and the gate-level runs and bad inputs side by side (`CI_JOBS`, default the thread count). Run one after another, the same steps took 33 minutes (1,983 s) at 6 threads on commit 6f89158. `build/` holds every result and is not committed. Each flow stage saves its database and is redone only when the content of its inputs changes.
